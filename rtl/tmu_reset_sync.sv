@@ -1,0 +1,24 @@
+module tmu_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_sync
+);
+
+  logic first_q;
+  logic second_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_q <= 1'b0;
+      second_q <= 1'b0;
+    end else begin
+      first_q <= 1'b1;
+      second_q <= first_q;
+    end
+  end
+
+  // test mode hands the pin straight to the flops, so scan controls reset
+  assign rst_n_sync = test_mode ? rst_n : second_q;
+
+endmodule
