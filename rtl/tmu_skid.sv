@@ -15,26 +15,32 @@ module tmu_skid #(
 );
 
   logic             skid_valid;
+  logic             ready_q;
   logic [WIDTH-1:0] skid_data;
   logic             out_free;
+  logic             in_take;
   logic             load_out;
   logic             load_skid;
   logic             out_clk;
   logic             skid_clk;
 
-  // both outputs come from flops, so each side of a boundary sees a register
-  assign in_ready = ~skid_valid;
+  // both outputs come from flops, so each side of a boundary sees a register;
+  // in_ready stays low in reset so that no transfer is taken then
+  assign in_ready = ready_q;
+  assign in_take = in_valid & ready_q;
   assign out_free = ~out_valid | out_ready;
-  assign load_out = out_free & (skid_valid | in_valid);
-  assign load_skid = in_valid & in_ready & ~out_free;
+  assign load_out = out_free & (skid_valid | in_take);
+  assign load_skid = in_take & ~out_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
+      ready_q <= out_free | ~(skid_valid | load_skid);
       if (out_free) begin
-        out_valid <= skid_valid | in_valid;
+        out_valid <= skid_valid | in_take;
       end
       if (out_free) begin
         skid_valid <= 1'b0;
