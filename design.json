@@ -39,6 +39,8 @@
   "bench": {
     "top": "loach_tmu_tb",
     "files": [
+      "tb/tmu_tb_pkg.sv",
+      "tb/tmu_axi_memory.sv",
       "tb/loach_tmu_tb.sv"
     ],
     "inc": [],
