@@ -6,6 +6,7 @@ the committed files against a fresh generation.
 """
 
 import argparse
+import copy
 import random
 import re
 import sys
@@ -291,10 +292,67 @@ def case_errors(clip_levels):
     rng = case.rng
     view = (rng.getrandbits(20), rng.getrandbits(20))
     case.config_view(*view, random_bases(rng))
+
+    # Footprints that straddle tile edges read two or four lines, so a bad
+    # line reaches the pixel through some banks and not others.
+    case.note("footprints across tile edges")
+    straddling = []
+    for index in range(120):
+        level = rng.choice((0, 1, 2, 3, case.clip_levels, 11, 14))
+        texel_s = ((view[0] >> level) + rng.randrange(-300, 300)) | 7
+        texel_t = ((view[1] >> level) + rng.randrange(-300, 300)) | rng.choice((7, 3))
+        if index % 3 == 0:
+            texel_s &= ~4
+        x = texel_s * TEXEL + TEXEL // 2 + rng.randrange(TEXEL)
+        y = texel_t * TEXEL + TEXEL // 2 + rng.randrange(TEXEL)
+        straddling.append(at(level, x, y, (level << 4) | rng.randrange(16), rng))
+    case.stream(straddling)
+
     scene(case, view, 300, configs=1)
     assert case.error_lanes > 100, "errors case must show many error bits"
+
+    # Every pipe, slot and bank must once carry the pixel's only bad texel,
+    # so that each line's error bit reaches the pixel through each bank.
+    case.note("one bad texel a pixel, over every pipe, slot and bank")
+    wanted = {(pipe, slot, bank) for pipe in range(4) for slot in range(16) for bank in range(4)}
+    sent = 0
+    while wanted and sent < 1200:
+        pipe = case.tmu.fragment_count % 4
+        choice = None
+        choice_covers = None
+        for attempt in range(40):
+            level = rng.choice((0, 1, 2, 3, case.clip_levels, 11, 14))
+            texel_s = ((view[0] >> level) + rng.randrange(-300, 300)) | 7
+            texel_t = ((view[1] >> level) + rng.randrange(-300, 300)) | 7
+            x = texel_s * TEXEL + TEXEL // 2 + rng.randrange(TEXEL)
+            y = texel_t * TEXEL + TEXEL // 2 + rng.randrange(TEXEL)
+            word = at(level, x, y, level << 4, rng)
+            covers = single_bad_texel(case.tmu, pipe, word, case.tmu.err_shift)
+            if covers in wanted or choice is None:
+                choice = word
+                choice_covers = covers
+            if covers in wanted:
+                break
+        case.beat(1, choice)
+        wanted.discard(choice_covers)
+        sent += 1
+    assert not wanted, f"{len(wanted)} pipe, slot and bank cases unreached"
     case.finish()
     return case
+
+
+def single_bad_texel(tmu, pipe, word, err_shift):
+    """(pipe, slot, bank) of the only bad texel that the fragment reads, or None."""
+    trial = copy.deepcopy(tmu)
+    result = model.sample(trial.table, word, err_shift)
+    cache = trial.pipes[pipe]
+    found = []
+    for level, texels in result.footprints:
+        cache.lookup(level, texels)
+        for texel in texels:
+            if model.bad_beat(texel.line, err_shift) is not None:
+                found.append((pipe, cache.find(texel.tag), texel.bank))
+    return found[0] if len(found) == 1 else None
 
 
 def case_config(clip_levels):
