@@ -9,7 +9,7 @@ LAYOUT_FLOW_ARGS = GLOBAL_PLACEMENT_ARGS="-random_seed 1"
 EQUIV_RUN = $(CURDIR)/tools/equiv.sh
 
 # simulation
-SIM_CMD = poppy sim
+SIM_CMD = $(CURDIR)/tools/sim.sh
 
 # extra reports of the layout tool after timing
 TIMING_HOOKS = $(CURDIR)/tools/hooks/failing_paths.tcl
