@@ -1,0 +1,1 @@
+source $::env(PROJECT_DIR)/flow/common/scan_swap.tcl
