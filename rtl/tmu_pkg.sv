@@ -1,7 +1,7 @@
 package tmu_pkg;
 
   // sizing
-  localparam int CLIP_LEVELS = 8;
+  localparam int CLIP_LEVELS = 6;
   localparam int LEVELS = 16;
   localparam int PIPES = 4;
 
