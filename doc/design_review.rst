@@ -1,0 +1,142 @@
+Loach-TMU design review
+=======================
+
+The plan of Loach-TMU was reviewed before design work against the
+requirements. Concrete cases were worked through it step by step, its
+budgets were recomputed, and only faults that could be shown with a failing
+case were reported. The plan was fixed as the table states, and the
+*Loach-TMU specification* and the *Loach-TMU interface* describe the fixed
+design. A later change to the architecture is reviewed in the same way and
+adds rows here.
+
+Faults
+------
+
+A row is open until the test or run that covers it is in the repository and
+passes. The status names what covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - Pipe 0 holds a hit on a level-2 line at the SRAM pins while
+       ``pix_ready`` stays low for 300 cycles. Its level-3 lookup misses, and
+       the fill lands in slot 5, which held that level-2 line. The held read
+       then returns level-3 texels with ``pix_err`` low. If ``pix_ready``
+       rises during the burst, the held read and a fill write meet on one
+       single-port bank.
+     - serious
+     - A pipe raises ``miss_valid`` only when no read waits between its tag
+       stage and its bank output registers. Those registers hold their data
+       through their clock gates while the fill writes.
+     - ``+test=dr1_hold`` (pointer on the held line's slot, ``pix_ready``
+       low across the fill, 40 cycles of memory latency) and
+       ``+test=dr1_release`` (``pix_ready`` released at R beat 8), against
+       the reference model. RTL assertions that no bank has read and write
+       enabled together and that no fill writes while any read waits between
+       the tag stage and the bank output registers, which implies that no
+       fill writes a slot that a pending read uses. ``+test=random`` and
+       ``+test=stress`` with random throttling of ``pix_ready``. The
+       pipeline model of the *Loach-TMU protocol check*.
+     - covered: all named runs pass on the RTL
+
+   * - DR-2
+     - The bank address register is loaded at the end of cycle 7, the macro
+       samples it at the end of cycle 8, and the bank output register
+       captures at the end of cycle 9, not 8. The hit latency is 17 and not
+       16, so only one stage can be split within the bound of 18.
+     - minor
+     - The schedule counts 17 cycles with one below the bound. As built, the
+       address computation takes two stages per level and the cycle below
+       the bound is still free.
+     - ``FIGURE hit_latency_cycles`` of ``+test=workload``, whose latency
+       probes must each measure exactly 17, and the locked goal of at most
+       18 on the RTL and the netlists.
+     - covered on the RTL (17); the netlist runs come with gate-level
+       sign-off
+
+   * - DR-3
+     - At 12 clip levels, level 11 is 512 texels and wholly resident. A
+       fragment at s = t = 299,500 with LOD 0 lies 0.24 texel above the low
+       corner at level 11. The patched range rejects it, every finer level
+       then fails the nested rule, and the pixel comes from level 12 with
+       weight 0, which draws a blurred cross through the eyepoint. At 11 or
+       12 levels, level 10 (1024 texels) rejects the band from low - 0.5 to
+       low + 0.5 in the same way.
+     - serious
+     - A clip level of 1024 texels or fewer always passes the region test,
+       in the frozen and in the patched design. The half-texel bounds apply
+       only to larger levels.
+     - ``tests/region/run.sh`` at ``CLIP_LEVELS`` 6, 8, 11 and 12, on both
+       axes at low - 0.5, low, low + 0.5, low + 1023 and low + 1023.5, and
+       at 0.25 and 1023.75 texels on the small levels (frozen rule now,
+       patched rule with the late change). ``+test=dr3`` at the built size.
+       A top-level run at 12 levels with the patch, one fragment at the
+       level-11 centre with LOD 0 expecting level-0 texels, comes with the
+       late change.
+     - frozen rule covered: the region test and ``+test=dr3`` pass; the
+       patched rule and the 12-level top run are open until the late change
+
+   * - DR-4
+     - A partition of 1010 x 780 um is 1.29:1, not near square. A 1.5:1 die
+       with two columns and a 50 um channel forces that shape unless the
+       spine widens to 752 um at 1.1:1 or 963 um at 1:1, against 395 um at
+       1.29:1.
+     - serious
+     - The partition is at most 1.1:1, and the spine is about 750 um wide
+       on a die of about 2600 x 1750 um. The free area of the spine is left
+       empty. As built, the partition is 863.04 x 786.24 um, the die
+       2466.24 x 1644.30 um and the spine 720 um.
+     - ``scripts/check_floorplan.py`` in CI holds the partition to at most
+       1.1:1, the die to 1.5:1 and the channels to at most 50 um. The outline
+       joins the sign-off limits at RTL freeze.
+     - covered in CI (partition 1.098:1, die 1.4999:1, channels 49.14 um);
+       the outline joins the limits at RTL freeze
+
+   * - DR-5
+     - In test mode the SRAMs are disabled, so their output keeps its
+       power-up value, which is unknown in the macro's model. A capture loads
+       unknown values into the 128 bank output registers of each partition.
+     - minor
+     - The SRAM wrapper forces the read data to zero in test mode. The read
+       path keeps about 1.3 ns at the slow corner, which covers that gate,
+       so the gate needs no stage of its own.
+     - ``scripts/xcheck_testmode``, a four-state simulation of one capture
+       cycle in test mode with the SRAMs unknown, in which every bank output
+       register reads 0. Slow-corner timing from the SRAM output to the bank
+       output register.
+     - open: the four-state run is not written yet; placed timing with ideal
+       clocks leaves 0.67 ns on that path
+
+   * - DR-6
+     - A fill for a footprint can evict a line that the same footprint hit
+       earlier, so the claim that the lines of one footprint never evict each
+       other was wrong.
+     - minor
+     - Lines filled for one lookup still cannot evict each other, so the
+       replay completes. The bound is stated as at most four fills per
+       lookup.
+     - ``+test=dr6``, with the pointer on a line that the same footprint
+       hit, checking the pixel and the request count of the FILLS records.
+     - covered: ``+test=dr6`` passes
+
+
+Cases without a fault
+---------------------
+
+These cases were worked through the plan without finding a fault: reset in
+mid-traffic and the first access after it, configuration packets back to
+back and during a miss, AXI error responses and interleaved bursts,
+back-pressure on the AR channel, fragment beats with keep 00, 01 and 10,
+LOD 0 and LOD of 15 or more, a point outside every clip window, s near 0 and
+near 2^20, six clip levels, scan shift against functional mode, texel and
+tile addressing, the bank parity mapping, the AXI line addresses, the area
+at 56%, the pin and channel track counts, the SRAM read slack, the tag
+stage, the top's share of the IR drop and the scan chain lengths.

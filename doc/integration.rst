@@ -1,0 +1,136 @@
+Loach-TMU integration notes
+===========================
+
+Loach-TMU is delivered as one hard block, ``loach_tmu``, with a 1.5:1
+outline. The planning estimate of the die is 2625 x 1750 um, which the
+measured partition outline will replace. Fragments enter on the west edge,
+pixels leave on the east edge, and the AXI4 read master is on the north
+edge. The block has one clock, ``clk``, and one reset, ``rst_n``. Every port
+is listed in the *Loach-TMU interface*, section Top level ports, and the
+formats and transfer rules are given there.
+
+Interfaces and timing
+---------------------
+
+Every output of the block is driven by a flop, and every input is captured
+by a flop behind at most the logic of a two-entry skid buffer. All
+neighbours are synchronous to ``clk``. The outside delays below are the
+time that the neighbour may use, before an input reaches the block's pin and
+after an output leaves it. They count from the mean arrival of ``clk`` at
+the block's port registers, so the chip's clock tree must deliver ``clk``
+with the insertion delay that the block's Liberty view gives. The minimum
+delay is 0 on every port. The block is timed with a ``sg13g2_buf_2``
+driving each input and 20 fF on each output.
+
+===================  ==========  =================  ===============
+Interface            Edge        Neighbour          Outside delay
+===================  ==========  =================  ===============
+``frag_*``           west        rasterizer         2.9 ns
+``pix_*``            east        blender            3.3 ns
+``m_axi_*``          north       memory fabric      4.0 ns
+``scan_in``,         not fixed   tester             10 ns, in shift
+``scan_out``
+===================  ==========  =================  ===============
+
+``clk`` runs at 137 MHz in function and at 25 MHz in scan shift. The block
+sustains one beat of two fragments per cycle on ``frag_*`` and one beat of
+two pixels per cycle on ``pix_*`` while every fragment hits its cache. A miss
+stops the stream for the memory latency of one or more line fills. The hit
+latency is given in the *Loach-TMU interface*, section Timing of a hit.
+
+A configuration packet stops the stream while the pipes drain and drops the
+cached lines of its level in every pipe. The *Loach-TMU specification*,
+section Texture in memory, states when a level's texture in memory may
+change. After a reset every base address and window corner is zero, so the
+packets for every level in use must precede the first fragment.
+
+Reset
+-----
+
+``rst_n`` is active low. It can be asserted at any time, with or without a
+running clock, and is released inside the block through a two-flop
+synchronizer at the top and a second one in each partition, so ``clk`` must
+run for the block to leave reset. While any part of the block is in reset,
+``frag_ready``, ``pix_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are
+low. The rasterizer should wait for ``frag_ready`` rather than count cycles
+after the release.
+
+``rst_n`` is also the reset of the block's AXI interface. It must be
+asserted to the interconnect's port for this block at the same time, and
+the block has no partial reset. A reset loses every fragment and pixel in
+flight. In test mode ``rst_n`` reaches the flops without the synchronizers
+and is driven by the tester.
+
+AXI interconnect
+----------------
+
+The block is an AXI4 master that only reads. The interconnect must drop
+every read outstanding when ``rst_n`` is asserted, and keep
+``m_axi_rvalid`` low while it is asserted.
+
+The read ID is 2 bits wide and carries the number of the requesting pipe.
+The block has at most four reads outstanding, one per ID. The beats of one
+ID must return in order, and beats of different IDs may interleave in any
+way. Every read is an INCR burst of 16 beats of 16 bytes (ARLEN 15,
+ARSIZE 4) at a 40-bit address that is a multiple of 256, so no burst
+crosses a 4 KB boundary. The block does not drive ARLOCK, ARCACHE, ARPROT,
+ARQOS or ARREGION, and the interconnect must supply their defaults.
+
+The block holds ``m_axi_rready`` high whenever it is out of reset, so the
+interconnect needs no buffering for its R channel. A response other than
+OKAY is not retried. It marks the line, and every pixel that reads the line
+has its ``pix_err`` bit set.
+
+Scan and test
+-------------
+
+The block has 24 scan chains of at most 600 flops each. They shift at
+25 MHz with ``scan_en`` and ``test_mode`` high, and both must be held low in
+function.
+
+==================  =====================
+``scan_in`` bits    Chains of
+==================  =====================
+3 to 0              ``u_pipe0``
+7 to 4              ``u_pipe1``
+11 to 8             ``u_pipe2``
+15 to 12            ``u_pipe3``
+23 to 16            the top's own flops
+==================  =====================
+
+``scan_out`` has the same bit order. In test mode the reset synchronizers
+are bypassed and the 16 SRAMs are disabled, with their read data forced to
+zero. The SRAMs' BIST ports are tied inactive, so their arrays are covered
+by neither scan nor BIST in this block.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 1.20 V nominal. TopMetal2
+straps run east to west across the whole die, and their ends on the west
+and east edges are the feed points where the chip's core ring must join
+them. The static IR limit of 3% per rail is measured from these points and
+is shared out as 2.0% inside each partition and 1.0% in the top. The drop in
+the chip's ring up to the feed points is not part of this budget. The block
+uses every metal layer, TopMetal2 included, so no chip wire may cross its
+outline.
+
+Hand-off views
+--------------
+
+Every view exists for the frozen design and again after the late change,
+and ``make`` builds them under ``build/loach_tmu/``, with the partition's
+under ``build/tmu_pipe/``. See the README for the targets.
+
+=============  ===========================================================
+View           Content
+=============  ===========================================================
+GDS            the layout, with the partitions merged
+LEF            the abstract, with pins, obstructions and supply pins
+Liberty        the timing view, one file for each of the slow (1.08 V,
+               125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+               corners
+netlist        the routed Verilog netlist
+SPEF           the extracted parasitics
+SDC            the constraints of the modes ``func`` and ``shift``
+=============  ===========================================================

@@ -1,0 +1,642 @@
+Loach-TMU specification
+=======================
+
+Loach-TMU is the clipmap texture mapping unit of the image generator. It
+accepts two fragments per cycle, filters each one trilinearly from RGBA8
+terrain texture held in DRAM, and returns the pixels in fragment order. The
+unit has one clock, ``clk``, at 137 MHz and is built in IHP SG13G2.
+
+The top level ``loach_tmu`` contains the fragment distributor, the level
+table, an AXI4 read master, the fill bus and the pixel collector. It places
+four instances, ``u_pipe0`` to ``u_pipe3``, of one hardened partition, the
+texture pipe ``tmu_pipe``. Each pipe tests the fragment against the clip
+windows, computes the footprint on two levels, looks it up in its own cache
+of 16 texture lines and filters the texels. The pipes share the AXI master,
+which fetches their missing lines.
+
+Ports, formats, the sampling arithmetic, the cache rules and the outcome
+wherever requests meet are specified in the *Loach-TMU interface*. This
+document describes how the unit is built and gives the figures that its
+implementation must meet.
+
+Targets
+-------
+
+=============================  ==============================================
+Item                           Target
+=============================  ==============================================
+functional clock               7.299 ns (137 MHz) at the slow corner,
+                               1.08 V and 125 C
+setup uncertainty              0.22 ns
+hold uncertainty               0.05 ns, at every corner
+on-chip variation              5% early and late, on cells and nets
+scan shift clock               40 ns (25 MHz)
+fragment ports ``frag_*``      2.9 ns outside, input and output, minimum 0
+pixel ports ``pix_*``          3.3 ns outside, input and output, minimum 0
+AXI ports ``m_axi_*``          4.0 ns outside, input and output, minimum 0
+scan ports in shift            10 ns outside, input and output, minimum 0
+port driver and load           ``sg13g2_buf_2`` and 20 fF on every port
+hit latency                    at most 18 cycles without contention
+hit throughput                 2 pixels per cycle
+partition utilization          standard-cell area at least 56% of the core
+                               area less the SRAM area, on the routed
+                               database
+partition outline              near square, at most 1.1:1 and wider than
+                               tall, fixed at RTL freeze
+die outline                    1.5:1
+channels between partitions    at most 50 um wide
+static IR drop                 3% per rail, of which 2.0% inside a partition
+                               and 1.0% in the top
+routing layers                 Metal1 to Metal5 in a partition, with
+                               TopMetal1 for its grid, and every metal in
+                               the top
+scan chains                    at most 600 flops each
+=============================  ==============================================
+
+The workload run of the testbench prints ``FIGURE hit_pixels_per_cycle``
+and ``FIGURE hit_latency_cycles``. Sign-off records them as
+``bench_hit_pixels_per_cycle``, which must be at least 2.0, and
+``bench_hit_latency_cycles``, which must be at most 18. Sign-off judges the
+two levels ``loach_tmu`` and ``tmu_pipe`` in the modes ``func`` and
+``shift``, both clocked by ``clk``.
+
+Size
+~~~~
+
+The unit was planned at about 83,000 cells as placed, with about 17,500 in
+each partition and 13,000 in the top's own logic. Synthesis of the full RTL
+gives far fewer, at every number of clip levels that the RTL accepts. The
+counts exclude the SRAMs and, for the top, the partitions.
+
+===============  ===================  ===================
+``CLIP_LEVELS``  ``tmu_pipe`` cells   ``loach_tmu`` cells
+===============  ===================  ===================
+6                11,510               6,398
+8                11,359               6,263
+10               11,233               6,112
+12               11,238               6,105
+===============  ===================  ===================
+
+Six clip levels come nearest the planned sizes, so ``CLIP_LEVELS`` is 6.
+The planned size is therefore corrected to about 11,500 synthesized cells
+for a partition (13,400 placed, with scan flops and placement repair) and
+about 6,400 for the top's own logic. The plan's estimate assumed a
+texel swizzle of 128 bits ahead of the lerps and a full key comparator for
+every bank and line. The pipe weights each lerp towards its odd texel
+instead, which needs no swizzle, and compares the level once a line and
+each tile coordinate once a line and parity. Nothing was added to reach a
+size. The sign-off limits state 35,000 and 26,000 cells, twice the first
+estimates, as the planned size of each level.
+
+Function
+--------
+
+The fragment stream carries fragments and configuration packets in one
+order. A fragment gives s and t in 20.8 fixed point in texels of level 0 and
+a level of detail in 4.4 fixed point. A configuration packet rewrites the
+base address and window centre of one level and takes effect exactly between
+the fragments before it and those after it. Each fragment is answered by one
+RGBA8 pixel, with an error bit when one of its texels came from a line that
+memory returned with an error response.
+
+The number of clip levels, N, is the constant ``CLIP_LEVELS`` of the package
+``tmu_pkg``. It is 6 in this design, and the RTL accepts 6 to 12. It is a
+package constant rather than a parameter because the partition is hardened
+and instantiated without parameter overrides. The tile coordinate width
+``TILE_BITS`` follows from it as the larger of 7 and 17 - N, which is 11 at
+N = 6.
+
+Texture in memory
+-----------------
+
+Level L of the virtual texture is 2^(20-L) texels on a side, for L from 0 to
+15. Levels 0 to N-1 are clip levels, of which DRAM holds only a 1024 x 1024
+window around the eyepoint, stored toroidally. Levels N to 15 form the
+pyramid and are stored whole. A level is stored as rows of 8 x 8 tiles of
+256 bytes, a tile as 16 quads of 2 x 2 texels, and a quad as one 16-byte
+AXI beat. One tile is one cache line and is fetched as one burst of 16 beats.
+Because a line is 256 bytes at a 256-byte boundary, no burst crosses a 4 KB
+boundary. Byte addresses, quad order and texel order are given in the
+*Loach-TMU interface*, section Texture addressing.
+
+The table gives the memory that each level occupies at N = 6. Every base
+address is a multiple of 256 bytes.
+
+=========  ================  =============  ================  ==========
+Level      Texels on a side  Stored         Tiles per row W   Bytes
+=========  ================  =============  ================  ==========
+0 to 5     2^20 to 2^15      1024 window    128               4 MiB each
+6          16384             whole          2048              1 GiB
+7          8192              whole          1024              256 MiB
+8          4096              whole          512               64 MiB
+9          2048              whole          256               16 MiB
+10         1024              whole          128               4 MiB
+11         512               whole          64                1 MiB
+12         256               whole          32                256 KiB
+13         128               whole          16                64 KiB
+14         64                whole          8                 16 KiB
+15         32                whole          4                 4 KiB
+=========  ================  =============  ================  ==========
+
+The clip levels take 24 MiB and the pyramid about 1.33 GiB. The unit only
+reads memory. A level's contents must not change between two configuration
+packets for that level, because a cached line is dropped only by such a
+packet or by reset.
+
+Sampling
+--------
+
+The pixel is computed exactly as the *Loach-TMU interface* states in
+section Sampling, and the reference model follows the same steps. The
+region test runs against all N windows in parallel. A clip level of 1024
+texels or fewer (L of 10 or more, which exists only at N of 11 or 12) is
+wholly resident and always passes. When the point lies outside every clip
+window, no level finer than N, the finest pyramid level, is used.
+
+Pipeline
+--------
+
+The distributor sends fragment i of the stream to pipe i mod 4, so each pipe
+receives at most one fragment every other cycle. A pipe runs the region test
+and the clamp once per fragment. It then sends level L0 and level L1 through
+the address, tag, bank and bilinear stages in consecutive cycles, so those
+stages work in every cycle. The table gives the edge at which each register
+is loaded, counted from the edge k at which the top accepts the fragment
+beat. Where two edges are given, the first is for L0 and the second for L1.
+
+==========  =====  ==========================================================
+Edge        Block  Register loaded
+==========  =====  ==========================================================
+k           top    ingress skid buffer
+k+1         top    distributor, top side of the partition boundary
+k+2         pipe   input skid buffer at the partition pins
+k+3         pipe   region result ``inside_q``
+k+4         pipe   clamp result (L0, L1 and the level weight)
+k+5, k+6    pipe   address A: shift by L, half-texel subtract, wrap
+                   (u0, v0, fu, fv)
+k+6, k+7    pipe   address B: second texel, storage coordinates, tile, quad
+                   and parity of each texel
+k+7, k+8    pipe   tag lookup, slot encode and bank address registers
+k+8, k+9    pipe   the SRAM macros sample the bank address
+k+9, k+10   pipe   bank output registers capture the texels
+k+10, k+11  pipe   horizontal lerp, two lerps per channel
+k+11, k+12  pipe   vertical lerp, the bilinear result of one level
+k+13        pipe   level lerp
+k+14        pipe   output skid buffer at the partition pins
+k+15        top    collector
+k+16        top    egress register, ``pix_valid`` high
+==========  =====  ==========================================================
+
+Each bank output is fixed to one parity, so the lerps take the banks in a
+fixed order and address B turns each weight towards the odd texel, using
+lerp(a, b, x) = lerp(b, a, 256 - x). No parity swizzle stands between the
+bank output registers and the lerps.
+
+The answering beat is sampled with ``pix_valid`` high at edge k+17, so the
+hit latency is 17 cycles against the bound of 18. Inside the pipe this is 13
+cycles from the edge at which its input skid loads the fragment to the edge
+at which the top samples the pixel. One cycle remains below the bound and is
+kept for a stage that placed timing may need to split. Such a split makes the
+latency 18, which still meets the bound but changes the exact figure that
+the testbench expects.
+
+Stalls
+~~~~~~
+
+The stages after the tag stage move on one back-end advance, which stops only
+when the output skid buffer cannot take a pixel. It is computed from
+registered state, not from ``pix_ready`` directly. The stages from the input
+skid buffer to the tag stage move on a front-end advance, which also stops
+while the tag stage holds a lookup that missed. While the front end waits,
+the back end drains, and the level lerp holds the result of L0 until that of
+L1 arrives.
+
+The distributor moves a beat only when every pipe that it feeds can take its
+fragment, and the collector takes pixel j from pipe j mod 4. A stall in one
+pipe therefore stops the whole unit once the skid buffers between them are
+full. The top counts the fragments in flight in each pipe, from the
+distributor to the collector.
+
+Cache, misses and fills
+-----------------------
+
+Each pipe holds 16 lines in slots 0 to 15. A line is one tile, tagged by
+level and tile coordinates in storage coordinates, with a valid bit and an
+error bit. The tags are flops. The texels sit in four banks, each a
+``tmu_sram_bank`` wrapper around one ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+macro of 256 words of 32 bits. Bank b holds the texels of parity
+b = 2 * (v mod 2) + (u mod 2) of every line at word address
+{slot[3:0], quad[3:0]}. The four texels of any 2 x 2 footprint have four
+different parities, so a footprint reads one texel from each bank in one
+cycle at any alignment. The 16 lines of 256 bytes fill the four banks
+exactly.
+
+=========================  ====================  =========  ===========
+State of one pipe          Size                  Held in    After reset
+=========================  ====================  =========  ===========
+tags                       16 x (4 + 2T) bits    flops      any value
+valid bits                 16                    flops      0
+error bits                 16                    flops      0
+replacement pointer        4 bits                flops      0
+window low corners         N x 2 x 20 bits       flops      0
+texel banks                4 x 256 x 32 bits     SRAM       unknown
+=========================  ====================  =========  ===========
+
+The tag stage looks up the four texels of one level in one cycle. When a
+texel misses, the lookup waits at the tag stage. The pipe requests the
+missing lines one at a time on its ``miss_*`` port, lowest bank first. At
+each request it invalidates and retags the slot under the round-robin
+pointer and moves the pointer on by one. Beat k of the fill writes quad k
+of the line into all four banks at {slot, k}, one texel per bank. The line
+becomes valid with the sixteenth beat, and its error bit is the OR of
+``fill_err`` over the sixteen beats. The lookup is repeated after each fill.
+
+A fill can evict a line that hit earlier in the same lookup, which is then
+requested again. Lines filled for one lookup take consecutive slots and
+cannot evict each other, and a footprint touches at most four lines, so a
+lookup is complete after at most four fills.
+
+Fills against held reads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Back-pressure on ``pix_ready`` can hold a read that has passed the tag stage
+at the SRAM pins for any number of cycles. A fill into its slot would then
+return the new line's texels, and a fill beat in the cycle in which the read
+is released would put a read and a write on one single-port bank. A pipe
+therefore raises ``miss_valid`` only when no read waits between its tag
+stage and its bank output registers. The bank output registers hold their
+data through their clock gates while the fill writes. No bank sees a read
+and a write in the same cycle, and no fill writes a slot that a pending read
+uses.
+
+AXI master and fill bus
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers each pipe's line request on its own side of the boundary.
+The AXI master keeps at most one read per pipe, with ARID equal to the pipe
+number, and chooses among waiting pipes round robin. It forms the line
+address from the base table in the top. Each R beat goes to the pipe that
+RID names, so bursts of different pipes may interleave. ``m_axi_rready`` is
+high whenever the unit is out of reset, because a pipe with a read
+outstanding always has its banks free for the fill.
+
+The R channel is registered at the north end of the spine and again at
+mid-spine for the southern pair of partitions. Every signal into a pipe
+comes from a flop. A beat with a response other than OKAY sets the error
+bit of its line. The line stays valid so that the replay cannot loop, and
+every pixel that reads it has its error bit set.
+
+Configuration
+-------------
+
+The top holds the base address of all 16 levels. Each pipe holds its own
+copy of the N window low corners, (centre - 512) modulo the level size, so
+that the region test reads local flops and only writes are broadcast. The
+top computes the corner at the write and does not keep the centre.
+
+A configuration packet stops the distributor. Once no pipe holds a fragment,
+the top writes the base, and in one registered cycle broadcasts
+``cfg_valid``, ``cfg_level``, ``cfg_lo_s`` and ``cfg_lo_t`` to all four
+pipes. Each pipe updates the corner of a clip level and invalidates every
+line of that level, because a moved window or a new base means new memory
+contents. The distributor then resumes with the next beat. The drain costs
+about 16 cycles per packet, which are the 14 cycles from the distributor to
+the collector of the last fragment, the broadcast and the restart. A pipe
+that holds no fragment has no line request outstanding, so a configuration
+write never meets a fill.
+
+Reset
+-----
+
+The unit has one clock domain and one reset, ``rst_n``, which is also the
+reset of its AXI interface. There is no partial reset. ``rst_n`` is asserted
+asynchronously and released through the top's two-flop synchronizer
+``tmu_reset_sync``. The synchronized reset is the ``rst_n`` of every
+partition, which synchronizes it again, so a partition leaves reset two
+edges after the top. Control flops (valid bits, state, counters, tag valid
+bits, pointers, corners and the base table) have an asynchronous reset. Wide
+datapath flops have none, since a valid bit qualifies their contents.
+
+While any part of the unit is in reset, ``frag_ready``, ``pix_valid``,
+``m_axi_arvalid`` and ``m_axi_rready`` are low. The top keeps
+``frag_ready`` low until the partitions have also left reset. A reset
+loses every fragment, pixel, line request and cache line in flight and
+returns the level table to zero. The memory system must drop any read
+outstanding at the assertion. The first beat after the release is accepted
+in the first cycle in which ``frag_ready`` is high and is sampled with the
+reset table.
+
+Modes and test
+--------------
+
+=========  ========  ===========  =============  ================================
+Mode       Period    ``scan_en``  ``test_mode``  Use
+=========  ========  ===========  =============  ================================
+``func``   7.299 ns  0            0              normal operation
+``shift``  40 ns     1            1              loading and unloading the chains
+=========  ========  ===========  =============  ================================
+
+A capture cycle has ``test_mode`` high and ``scan_en`` low and runs at the
+shift clock.
+
+Every flop is a scan flop. The flops are swapped for their scan
+counterparts after the floorplan and stitched by placement after the first
+global placement, so the RTL declares the scan ports, ties ``scan_out`` low
+and leaves ``scan_in`` unread. Each partition has 4 chains and the top has 8
+of its own, 24 at the top's pins. No chain is longer than 600 flops, and no
+chain ends on the first stage of a synchronizer.
+
+Clock gates are ``tmu_clock_gate`` wrappers around ``sg13g2_slgcp_1``. There
+is one per pipeline stage register group, enabled by that stage's valid and
+advance, with its test enable on ``scan_en`` so that every flop shifts.
+Valid bits and control flops stay on the free clock. ``scan_en`` reaches the
+gates and the scan flops through a buffer tree.
+
+In test mode ``rst_n`` bypasses the synchronizers and reaches the flops
+directly, so that the tester controls reset. The SRAMs are disabled, and
+the SRAM wrapper forces the read data to zero, because the macro's output is
+unknown after power-up and a capture would otherwise load unknown values
+into the 128 bank output registers of each partition. The macros' BIST
+ports are tied inactive in the wrapper.
+
+The SRAMs, the clock gates and the synchronizers are used only through their
+wrapper modules ``tmu_sram_bank``, ``tmu_clock_gate`` and
+``tmu_reset_sync``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline of ``tmu_pipe`` is near square, wider than tall, and derived
+under Main sizes and margins. Every signal pin is on the east edge, which
+faces the spine. The macros are placed to suit the data flow.
+
+======  =============  ===========  ============  ==========
+Bank    Parity (u, v)  Edge         Orientation   Pins face
+======  =============  ===========  ============  ==========
+0       even, even     north        R0            south
+1       odd, even      north        R0            south
+2       even, odd      south        MX            north
+3       odd, odd       south        MX            north
+======  =============  ===========  ============  ==========
+
+Both pairs are pushed to the west edge. A placement halo of 40 um is kept on
+each macro's pin side and 10 um on its other sides. Both texels of one row
+of a footprint have the same parity of v, so each horizontal lerp takes its
+two texels from one pair. The bank output registers therefore form a band
+along each pin row, with the horizontal lerps beside them, and the vertical
+and level lerps fill the middle band between the rows. The front end (input
+skid, region test, clamp, address and tags) sits at mid-height near the east
+edge.
+
+The fill bits of banks 0 and 1 (``fill_data[63:0]``) enter at the north end
+of the pin edge and those of banks 2 and 3 (``fill_data[127:64]``) at its
+south end. Fragments, configuration, misses and pixels are at mid-height,
+with clock, reset and test pins among them. Pins are on Metal3 and Metal5,
+the kit's horizontal layers, so wires leave the east edge without a turn.
+Signals route on Metal2 to Metal5.
+
+Top
+~~~
+
+The die is 1.5:1. The four partitions form two columns with a spine of top
+logic between them.
+
+============  ==========  ===========  =============
+Instance      Position    Orientation  Pins face
+============  ==========  ===========  =============
+``u_pipe0``   north-west  R0           east, spine
+``u_pipe1``   north-east  MY           west, spine
+``u_pipe2``   south-west  R0           east, spine
+``u_pipe3``   south-east  MY           west, spine
+============  ==========  ===========  =============
+
+MY is FN in DEF. The channel between the two partitions of a column is at
+most 50 um wide and holds only wires and repeaters. The spine reaches the
+north edge, where the AXI pins and the AXI master sit. Fragment pins are on
+the west edge at the west channel and pixel pins on the east edge at the
+east channel, and both buses run through those channels to the distributor
+and the collector at mid-spine. The fill bus is registered at the north end
+of the spine and again at mid-spine for ``u_pipe2`` and ``u_pipe3``. The
+top's cells are placed along this data flow, and the rest of the spine is
+left empty.
+
+Clocking
+~~~~~~~~
+
+``clk`` is the only clock in both modes. Each level has its own clock tree.
+A partition's tree starts at its ``clk`` pin and drives its flops, its clock
+gates and the SRAMs' clock pins. The top's tree drives the top's flops and
+the four partition clock pins, and allows for the insertion delay that the
+partitions' timing views give. Port budgets count from the mean clock
+arrival at the registers of the level. Flat timing with extracted
+parasitics across both levels checks the skew between gated and free
+branches and across the partition boundary.
+
+Power
+-----
+
+A partition has Metal1 followpins, Metal5 stripes across the SRAMs' Metal4
+supply pins, and TopMetal1 stripes that are its supply pins. The top has
+TopMetal1 stripes in the spine and the channels, and TopMetal2 straps across
+the whole die that join the partitions' TopMetal1 pins. The straps run east
+to west, and their ends on the west and east die edges, where the chip's
+core ring joins the unit, are the feed points for static IR analysis.
+
+A partition is fed only through the top's straps, so the drops of the two
+levels add. The 3% limit per rail is therefore shared out as 2.0% inside a
+partition, measured from its supply pins, and 1.0% in the top, measured from
+the feed points to the partition pins. The partition takes the larger share
+because most of the current is drawn there and reaches the cells through
+Metal5 and the followpins, while the top carries it on the thick TopMetal2
+straps.
+
+Timing budgets
+--------------
+
+The functional clock is timed at the slow corner for setup and at every
+corner for hold, with the uncertainties and derates of Targets. A partition
+input has 30% of the period from its pin to its first register, and a
+partition output 30% from its last register to its pin. The top keeps the
+remaining 70% for its register and the spine. The top's port delays are
+those of Targets, with the neighbour's side counted outside the unit.
+
+An SRAM read leaves little room between the macro's output and the bank
+output register, so that path contains only the wrapper's test-mode gate and
+a short wire. The SRAM inputs need about 0.85 ns of hold at the slow corner
+and 0.34 ns at the fast one, so hold buffers are expected on every address,
+data and enable input of the banks. The region stage keeps at least 1 ns of
+setup slack for the late change.
+
+Flat timing across both levels with extracted parasitics is the check of
+these budgets. The figures are derived under Main sizes and margins.
+
+Provision for the late change
+-----------------------------
+
+After the frozen design closes, the region test will accept a level only when
+the whole bilinear footprint lies inside its window. The accepted range of
+((s_L - 256 lo_s[L]) mod 2^(28-L)) changes from [0, 2^18) to
+[128, 2^18 - 128) on each axis, which is [low + 0.5, low + 1023.5) in texels
+of level L. A level of 1024 texels or fewer still always passes. Otherwise
+the sample falls to the next coarser level through the clamp's nested rule.
+
+The region test is its own module, ``tmu_region``, and the change touches
+only its N x 2 comparisons, which are kept together in one generate loop.
+Its result register ``inside_q`` keeps its name through synthesis. The
+region stage keeps at least 1 ns of slack so that the wider comparison fits
+the same cycle, and its placement area is left with room for the added
+cells. The partition keeps its outline and pin placement. The change lands
+in the partition database for all four instances, and flat timing is rerun
+on the assembly.
+
+The frozen RTL and scripts stay as they are. The changed RTL and tests are
+applied as a patch to a copy, and the changed database has its own sign-off
+configuration with the same limits.
+
+Main sizes and margins
+----------------------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The core area A of ``tmu_pipe`` follows from the routed cell area C, the
+SRAM area S and the utilization of 56%, as A = C / 0.56 + S. Each macro is
+416.64 x 118.78 um, so S = 4 x 49,488 = 197,954 um2.
+
+Two macros side by side set a lower bound on the width. They stand flush
+with the west edge, 10 um apart (one halo's width, since no cell may stand
+in the halo of either), with a 10 um halo east of the pair, which makes
+2 x 416.64 + 10 + 10 = 853.28 um. At 1.1:1 this bound needs a height of at
+least 776 um. Below a cell area of about 261,000 um2 the macros, not the
+utilization, set the outline, and 56% can no longer be reached in a
+near-square outline with this arrangement of the banks.
+
+=========================================  ======================
+Quantity                                   Value
+=========================================  ======================
+synthesized cell area at N = 6             183,936 um2
+growth for scan flops                      about 26,000 um2
+placed cell area (scan and repair)         233,452 um2
+core, the least the bank pair allows       853.44 x 778.68 um
+core less SRAM area                        466,603 um2
+placed utilization                         50.0%
+outline with its margins                   863.04 x 786.24 um, 1.098:1
+routed cell area that 56% needs            261,300 um2
+=========================================  ======================
+
+The placed figures come from the placement run recorded in the run table.
+The clock tree and the repairs after it are expected to add 10 to 15% to
+the placed cell area, which would bring the routed utilization to 55 to
+57%. The routed database at RTL freeze measures it. The plan's own estimate
+of 0.33 mm2 of cells would have needed an outline of about 930 x 846 um.
+
+Vertically, each macro row with its halos of 40 um and 10 um takes
+168.8 um, so the two rows take 337.6 um and leave a middle band of about
+441 um for the output registers, the lerp array and the front end.
+
+At N = 6 the partition has 321 pins besides its supplies. Along an edge of
+786 um, Metal3 and Metal5 at a pitch of 0.42 um offer about 1,870 tracks
+each, so the pins take less than a tenth of the positions.
+
+Top die and spine
+~~~~~~~~~~~~~~~~~
+
+With partitions of width w and height h, a channel c and no margin at the die
+edge, the die is 2h + c high, and at 1.5:1 the spine is
+1.5 x (2h + c) - 2w wide.
+
+===========================  ==========  ============  ==========
+Partition                    Aspect      Die           Spine
+===========================  ==========  ============  ==========
+1010 x 780 um                1.29:1      2415 x 1610   395 um
+930.6 x 846.0 um             1.10:1      2613 x 1742   752 um
+930 x 850 um                 1.09:1      2625 x 1750   765 um
+887.3 x 887.3 um             1.00:1      2737 x 1825   962 um
+===========================  ==========  ============  ==========
+
+All rows use c = 50 um. The first row is the shape that the *Loach-TMU
+design review* rejected under DR-4. Near-square partitions and a 1.5:1 die
+together set a spine of about 750 um, far wider than the top's logic needs.
+
+The top's floorplan derives its die from the measured partition outline of
+863.04 x 786.24 um. The channels are 49.14 um, a whole number of rows
+under 50 um, and the core stands 10.08 um and 11.34 um inside the die. The
+die is 2466.24 x 1644.30 um (1.4999:1) and the spine 720.00 um. The top's
+6,400 cells take about 0.15 mm2, an eighth of the spine's 1.17 mm2, and the
+rest of the spine is left empty.
+
+Each channel carries one bus across the width of a partition, with 133
+fragment wires on the west side and 70 pixel wires on the east side. A
+channel of 50 um has 119 tracks each on Metal3 and Metal5.
+
+SRAM read
+~~~~~~~~~
+
+The read path runs from the macro's clock pin through its access time to the
+bank output register.
+
+=================================================  =========
+Item                                               ns
+=================================================  =========
+period                                             7.299
+setup uncertainty                                  -0.22
+access at the slow corner, 5.19 ns with 5% OCV     -5.450
+left before the register                           1.629
+setup of ``sg13g2_sdfrbp_1`` at the slow corner    about -0.32
+left for the gate, the wire and clock skew         about 1.31
+=================================================  =========
+
+The test-mode AND gate fits in this margin, which is why the SRAM wrapper
+can force the read data to zero without a pipeline stage of its own.
+
+Port budgets
+~~~~~~~~~~~~
+
+At a partition boundary, 30% of 7.299 ns is 2.19 ns on the partition side,
+so the partition's own constraints place 5.11 ns outside each signal pin.
+Each side also subtracts the setup uncertainty, so the split is conservative
+by 0.22 ns. At the top's pins, the outside delay leaves the unit the rest of
+the period.
+
+===============  =======  ==================  ===========================
+Ports            Outside  Inside, less 0.22   Neighbour
+===============  =======  ==================  ===========================
+``frag_*``       2.9 ns   4.18 ns             rasterizer, adjacent
+``pix_*``        3.3 ns   3.78 ns             blender
+``m_axi_*``      4.0 ns   3.08 ns             memory fabric across the die
+===============  =======  ==================  ===========================
+
+The AXI ports have the least time inside, so the AXI master sits at the
+north end of the spine next to its pins.
+
+IR drop
+~~~~~~~
+
+===========  =======  ==================
+Level        Share    At 1.20 V typical
+===========  =======  ==================
+partition    2.0%     24 mV
+top          1.0%     12 mV
+unit         3.0%     36 mV
+===========  =======  ==================
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top has two registers on the way in (ingress and distributor) and two on
+the way out (collector and egress). With the 13 cycles inside a pipe, the
+hit latency is 17 cycles, one below the bound of 18. Each pipe finishes one
+trilinear pixel every two cycles on hits, since both levels share its
+address, tag, bank and bilinear stages. Four pipes give 2 pixels per cycle,
+one beat of two pixels per cycle at each port, which is 274 million pixels
+per second at 137 MHz.
+
+Scan chains
+~~~~~~~~~~~
+
+Four chains of at most 600 flops hold 2,400 flops in a partition, and the
+top's eight chains hold 4,800 of its own. The top's pins carry 24 chains.
+Loading the longest chain takes 600 cycles of 40 ns, which is 24 us.
