@@ -27,7 +27,7 @@ help:
 SIGNOFF = signoff run
 CI_OUT = $(BUILD)/signoff/ci
 
-.PHONY: ci ci-model ci-bench ci-layout ci-early ci-floorplan model bench bench-sim floorplan-files
+.PHONY: ci ci-model ci-bench ci-layout ci-early ci-floorplan model bench bench-sim floorplan-files readme-picture
 
 ci: ci-model ci-bench ci-layout ci-early ci-floorplan
 
@@ -206,3 +206,9 @@ $(top_VIEWS) &: $(pipe_DIR)/place.def flow/common/abstract.tcl
 	$(call layout_run,ODB_FILE=$(pipe_RESULTS)/3_place.odb SDC_IN=$(pipe_RESULTS)/3_place.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(STD_TYP_LIB) $(SRAM_TYP_LIB)" VIEW_LIB=$(pipe_DIR)/tmu_pipe_typ.lib \
 	  VIEW_SDC=$(pipe_DIR)/tmu_pipe_views.sdc,flow/common/abstract.tcl)
+
+# the README's picture of the top, four microns a pixel
+readme-picture: $(top_DIR)/place.def flow/common/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(top_LEFS)" PICTURE_DEF=$< PICTURE_FILE=doc/images/loach_tmu.png \
+	PICTURE_RESOLUTION=4 openroad -no_init -no_splash -exit flow/common/picture.tcl

@@ -2,4 +2,10 @@ foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 1 $::env(PICTURE_FILE)
+
+# microns a pixel
+set resolution 1
+if { [info exists ::env(PICTURE_RESOLUTION)] } {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_FILE)

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack
+is in ns at placement with ideal clocks, setup at the slow corner and hold
+at the fast corner, with scan flops, clock gates, 5% derates and 0.22 ns
+setup uncertainty, and ``scan_en`` held low (function). Hold is not repaired
+before the clock tree. Area is the placed standard-cell area of the level
+alone. A dash marks a figure that the stage does not give yet.
+
+=====  ==========  =========  ===========  ========  ======  =====  ========  =====  ===========  ==========================
+Run    Commit      Level      Stage        WNS       TNS     Hold   Overflow  DRC    Area (um2)   Decided
+=====  ==========  =========  ===========  ========  ======  =====  ========  =====  ===========  ==========================
+R01    before      tmu_pipe   placement    +0.524    0       -0.48  \-        \-     222,484      outline too large
+       1694af1
+R02    1694af1     both       synthesis    \-        \-      \-     \-        \-     \-           ``CLIP_LEVELS`` = 6
+R03    40964e4     tmu_pipe   placement    +0.667    0       -0.47  \-        \-     233,452      trial placement met
+R03    40964e4     loach_tmu  placement    +1.178    0       +0.14  \-        \-     \-           trial placement met
+=====  ==========  =========  ===========  ========  ======  =====  ========  =====  ===========  ==========================
+
+Records
+-------
+
+* ``r01_first_outline.rst``: the first partition outline and why it shrank.
+* ``r02_clip_levels.rst``: cell counts for each number of clip levels.
+* ``r03_trial_placement.rst``: both levels placed on the designed floorplan.
+* ``r04_bench_and_mutants.rst``: the bench, coverage and mutants on the RTL.
