@@ -337,8 +337,89 @@ def case_errors(clip_levels):
         wanted.discard(choice_covers)
         sent += 1
     assert not wanted, f"{len(wanted)} pipe, slot and bank cases unreached"
+
+    # A clean line must stay clean while other slots of its pipe fill with
+    # errors. Each pipe reads a clean fragment, then a fragment that fills a
+    # bad line, then the clean one again, which hits every slot it filled.
+    case.note("clean hits after error fills into other slots")
+    stale = [[False] * 16 for _ in range(4)]
+    clean = [None] * 4
+    step = [0] * 4
+    wanted = {(pipe, slot) for pipe in range(4) for slot in range(16)}
+    sent = 0
+    while wanted and sent < 1200:
+        pipe = case.tmu.fragment_count % 4
+        covers = set()
+        if step[pipe] == 0:
+            word = pick(rng, lambda: crossing_fragment(case, view, rng),
+                        lambda word: model.sample(case.tmu.table, word, case.tmu.err_shift).err == 0)
+            clean[pipe] = word
+        elif step[pipe] == 1:
+            word = pick(rng, lambda: inner_fragment(case, view, rng),
+                        lambda word: model.sample(case.tmu.table, word, case.tmu.err_shift).err != 0)
+        else:
+            word = clean[pipe]
+            covers = clean_hits(case.tmu, pipe, word, case.tmu.err_shift, stale[pipe])
+        step[pipe] = (step[pipe] + 1) % 3
+        case.beat(1, word)
+        fills = [(slot, line) for result in case.tmu.last_lookups for trace in result.lookups
+                 for slot, _, line, _ in trace.fills]
+        for slot, line in fills:
+            stale[pipe][slot] = False
+            if model.bad_beat(line, case.tmu.err_shift) is not None:
+                for other in range(16):
+                    if other != slot:
+                        stale[pipe][other] = True
+        wanted -= covers
+        sent += 1
+    assert not wanted, f"{len(wanted)} pipe and slot cases unreached"
     case.finish()
     return case
+
+
+def pick(rng, make, good, tries=200):
+    """The first fragment from make() that good() accepts."""
+    for _ in range(tries):
+        word = make()
+        if good(word):
+            return word
+    raise AssertionError("no fragment found")
+
+
+def inner_fragment(case, view, rng):
+    """A fragment whose footprint stays inside one tile on each level."""
+    level = rng.choice((0, 1, 2, 3))
+    texel_s = (((view[0] >> level) + rng.randrange(-300, 300)) & ~7) | rng.randrange(1, 6)
+    texel_t = (((view[1] >> level) + rng.randrange(-300, 300)) & ~7) | rng.randrange(1, 6)
+    x = texel_s * TEXEL + TEXEL // 2 + rng.randrange(TEXEL)
+    y = texel_t * TEXEL + TEXEL // 2 + rng.randrange(TEXEL)
+    return at(level, x, y, level << 4, rng)
+
+
+def crossing_fragment(case, view, rng):
+    """A fragment whose footprint crosses tile edges on both axes."""
+    level = rng.choice((0, 1, 2, 3, case.clip_levels, 11, 14))
+    texel_s = ((view[0] >> level) + rng.randrange(-300, 300)) | 7
+    texel_t = ((view[1] >> level) + rng.randrange(-300, 300)) | 7
+    x = texel_s * TEXEL + TEXEL // 2 + rng.randrange(TEXEL)
+    y = texel_t * TEXEL + TEXEL // 2 + rng.randrange(TEXEL)
+    return at(level, x, y, level << 4, rng)
+
+
+def clean_hits(tmu, pipe, word, err_shift, stale):
+    """Pipe and slot pairs of stale clean lines that a clean pixel reads as hits."""
+    trial = copy.deepcopy(tmu)
+    result = model.sample(trial.table, word, err_shift)
+    if result.err:
+        return set()
+    cache = trial.pipes[pipe]
+    covered = set()
+    for level, texels in result.footprints:
+        trace = cache.lookup(level, texels)
+        if trace.fills:
+            continue
+        covered |= {(pipe, slot) for slot in trace.hits if stale[slot]}
+    return covered
 
 
 def single_bad_texel(tmu, pipe, word, err_shift):
