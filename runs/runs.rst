@@ -16,6 +16,7 @@ R01    before      tmu_pipe   placement    +0.524    0       -0.48  \-        \-
 R02    1694af1     both       synthesis    \-        \-      \-     \-        \-     \-           ``CLIP_LEVELS`` = 6
 R03    40964e4     tmu_pipe   placement    +0.667    0       -0.47  \-        \-     233,452      trial placement met
 R03    40964e4     loach_tmu  placement    +1.178    0       +0.14  \-        \-     \-           trial placement met
+R05    7759a7f     both       CI           \-        \-      \-     \-        \-     \-           CI passes, 4 min 24 s
 =====  ==========  =========  ===========  ========  ======  =====  ========  =====  ===========  ==========================
 
 Records
@@ -25,3 +26,4 @@ Records
 * ``r02_clip_levels.rst``: cell counts for each number of clip levels.
 * ``r03_trial_placement.rst``: both levels placed on the designed floorplan.
 * ``r04_bench_and_mutants.rst``: the bench, coverage and mutants on the RTL.
+* ``r05_ci_clean_checkout.rst``: continuous integration on a clean checkout.
