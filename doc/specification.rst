@@ -473,6 +473,33 @@ setup slack for the late change.
 Flat timing across both levels with extracted parasitics is the check of
 these budgets. The figures are derived under Main sizes and margins.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The constraints hold ``test_mode`` and, in sign-off, ``scan_en`` by case
+analysis in each mode, and have one exception of their own: the reset input
+of each level is bounded by ``set_max_delay -ignore_clock_latency`` and has
+no hold (removal) check.
+
+=============  ====================  ==============================================
+Level          Mode                  Bound on ``rst_n``
+=============  ====================  ==============================================
+``loach_tmu``  ``func``              one period, 7.299 ns
+``loach_tmu``  ``shift``             three quarters of the period, 30 ns
+``tmu_pipe``   ``func``, ``shift``   the input share of the period, 30%
+=============  ====================  ==============================================
+
+In ``func`` the reset reaches only the two flops of ``tmu_reset_sync``,
+whose first flop has a constant 1 as its data. A removal miss on either of
+them can only make the release one cycle earlier or later, and the second
+flop gives the first a full cycle to settle, so only the synchronizer's
+output, which is timed like any other register, releases the rest of the
+level. Inside a partition the same holds for the partition's own
+synchronizer, whose input is the top's synchronized reset. In ``shift``
+the reset bypasses the synchronizers under the tester's control, and the
+tester holds it steady while it clocks, so no removal check applies. No
+multicycle path and no false path between registers of ``clk`` is used.
+
 Provision for the late change
 -----------------------------
 
