@@ -51,7 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=testmode",
       "+test=config",
       "+test=reset",
       "+test=edges",

@@ -25,8 +25,9 @@ Kind    Name       Payload
                    cycles with ``pix_ready`` low, 23:16 with
                    ``m_axi_arready`` low, 31:24 R gaps, 39:32 and 47:40 least
                    and most read latency in cycles, 48 interleaving of bursts
-                   of different IDs, 63:56 ``frag_valid`` gaps; only k
-                   changes the expected results
+                   of different IDs, 63:56 ``frag_valid`` gaps, 64
+                   ``test_mode`` high for the whole run; only k and bit 64
+                   change the expected results
 2       BEAT       bit 131 ``frag_cfg``, 129:128 ``frag_keep``, 127:0
                    ``frag_data``; one input beat, sent in order
 3       RESET      wait bits 15:0 cycles while traffic flows, assert
@@ -39,7 +40,11 @@ Kind    Name       Payload
 6       MARK       bit 0: the next beat opens the steady window; bit 1: the
                    last beat closed it; bit 2: the next beat is a latency
                    probe whose latency must be bits 23:16 cycles; bits 3 and
-                   4 stop and restart the throttling of ``pix_ready``
+                   4 stop and restart the throttling of ``pix_ready``; bit 5:
+                   the next beat opens the throttled window, with
+                   ``pix_ready`` following bits 31:24, one bit a cycle from
+                   bit 0, once the earlier beats have left; bit 6: the last
+                   beat closed it
 7       PIXHOLD    hold ``pix_ready`` low for bits 15:0 cycles, or until
                    memory has returned R beat number bits 23:16 of the first
                    burst that starts during the hold (255 for never)
@@ -71,12 +76,35 @@ Latency and throughput
 
 A fragment beat accepted at edge k and first sampled as an output beat with
 ``pix_valid`` high at edge k + n has latency n. Each latency probe is sent
-to an idle unit with ``pix_ready`` high and must measure exactly 17. The
-workload run prints ``FIGURE hit_latency_cycles``, the largest probe
-latency, and ``FIGURE hit_pixels_per_cycle``, the pixels answered from the
-first to the last beat of the steady window divided by the cycles between
-those output beats, both counted. Random gaps on ``frag_valid`` are off in
-the steady window.
+to an idle unit with ``pix_ready`` high and must measure exactly 17.
+
+The steady window sends hits with ``pix_ready`` held high. From its first
+output beat to its last, ``pix_valid`` must be high in every cycle, and
+``frag_ready`` must be high in every cycle after its first beat is taken.
+
+The throttled window follows it with the same hits, while ``pix_ready``
+is high in seven cycles of eight. Because the unit answers one beat a cycle
+on hits and every stage holds on back-pressure without loss, a cycle with
+``pix_ready`` low can delay the stream by that cycle and no more. From the
+first output beat of the window to the last, every cycle with ``pix_ready``
+high must therefore carry a beat. Random gaps on ``frag_valid`` are off in
+both windows.
+
+The workload run prints three figures:
+
+==================================  ==========================================
+Figure                              Definition
+==================================  ==========================================
+``hit_latency_cycles``              the largest probe latency
+``hit_pixels_per_cycle``            pixels answered from the first to the last
+                                    beat of the steady window, divided by the
+                                    cycles between those output beats, both
+                                    counted
+``throttled_pixels_per_cycle``      pixels answered in whole periods of the
+                                    pattern from the first beat of the
+                                    throttled window, divided by those cycles
+                                    (1.750 when no beat is missing)
+==================================  ==========================================
 
 Runs
 ----
@@ -89,10 +117,15 @@ and a reason.
 =====================  =========================================================
 Run                    Covers
 =====================  =========================================================
-``workload``           warm caches, then 400 beats of two hits each, and four
-                       latency probes; gives both figures
-``random`` (seeds 1,   patches over many levels, random keep patterns, moving
-2)                     windows and bases, throttling of every handshake
+``workload``           warm caches, 400 beats of two hits each in the steady
+                       window and again in the throttled window, and four
+                       latency probes; gives the figures
+``random`` (seed 1)    patches over many levels, random keep patterns, moving
+                       windows and bases, throttling of every handshake
+``testmode``           ``test_mode`` high and ``scan_en`` low throughout, with
+                       a reset in mid-traffic and errors on; every pixel is
+                       zero, and keep, error bits, order and line reads are
+                       checked as usual
 ``config``             configuration packets in mid-stream and back to back,
                        behind hits and behind misses
 ``reset``              three resets in mid-traffic, each followed by a fragment
@@ -113,15 +146,17 @@ Run                    Covers
 ``stress``             random traffic with every throttle high
 =====================  =========================================================
 
-The bench also checks every read request (ARLEN 15, ARSIZE 4, ARBURST
-INCR, a 256-byte aligned address, ARID below 4, one read a ID), the AXI
-valid rules on the unit's outputs, that the handshake outputs stay low
-during reset and for the four edges after it, and that ``m_axi_rready``
-never falls while the unit is out of reset. The RTL's own assertions check
-that no bank reads and writes in one cycle, that no fill writes while a
-read waits between the tag stage and the bank output registers, that fills
-arrive only for an open request, and that configuration arrives only at an
-empty pipe.
+The bench also checks every read request (ARLEN 15, ARSIZE 4, ARBURST INCR,
+a 256-byte aligned address, ARID below 4, one read a ID), the AXI valid
+rules on the unit's outputs, that the handshake outputs stay low during
+reset and for the four edges after it, and that ``m_axi_rready`` never
+falls while the unit is out of reset. In test mode ``rst_n`` bypasses the
+synchronizers and the unit leaves reset earlier, so the testmode run checks
+only that no transfer happens while ``rst_n`` is low. The RTL's own
+assertions check that no bank reads and writes in one cycle, that no fill
+writes while a read waits between the tag stage and the bank output
+registers, that fills arrive only for an open request, and that
+configuration arrives only at an empty pipe.
 
 Unit tests
 ----------
@@ -145,10 +180,66 @@ Known weaknesses
 * The kit's SRAM model keeps its output through a write, so a fill that
   overwrote the output of an uncaptured read would go unseen in the pixels.
   The RTL assertion ``fill_avoids_reads`` covers that case.
-* Scan shift and test mode are not exercised by the bench.
-* Three mutants survive sign-off's draw, and none can change an output: the
-  SRAM read enable stuck high (it only adds a write-through during fills,
-  and every capture follows a read), and the lost resets of a partition's
-  first synchronizer flop and of ``access_valid`` (the top holds every pipe
-  idle for two cycles after its own release, and a stale ``access_valid``
-  clears at the first edge without reaching a pixel).
+* Scan shift is not exercised by the bench. Test mode runs only in the
+  short testmode case, in which every texel reads as zero, so that run
+  checks no texel data.
+* Seven mutants of sign-off's two draws survive, and no test at the ports
+  can catch them by the interface's own rules. The first four cannot change
+  an output in any cycle. The last three change only timing that the
+  interface leaves open, and the throttled window passes with each of them
+  under every pattern of ``pix_ready`` tried (one to seven high cycles of
+  eight, with full and mixed keep patterns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - SRAM read enable stuck high
+     - The macro enable stays low outside reads and fills, and test mode
+       holds it low as well. During a fill the macro only adds a
+       write-through to its output, and every capture of that output
+       follows a read.
+   * - first synchronizer flop of a partition never reset
+     - The partition leaves reset one edge early. The top keeps
+       ``frag_ready`` and ``m_axi_rready`` low until two edges after its own
+       release, when every partition is out of reset either way. Test mode
+       bypasses the flop.
+   * - ``access_valid`` never reset
+     - ``access_far`` is reset, so a stale ``access_valid`` sends one
+       near-level entry down the back end. It loads only the level lerp's
+       hold register, which the first fragment overwrites with its own near
+       level, and it makes no pixel because ``pixel_valid`` needs a far
+       level. The miss logic sees it as a pending read for the first two
+       edges after the partition leaves reset, before any fragment can reach
+       the tag stage.
+   * - ``color_valid`` never reset
+     - ``color_far`` is reset, so a stale ``color_valid`` can only load the
+       level lerp's hold register. That happens at the first edge on which
+       the back end advances, one edge after the partition leaves reset,
+       because the ready register of the output skid is reset low. The first
+       fragment reaches that register several cycles later and overwrites it
+       with its own near level, and ``pixel_valid`` needs ``color_far``.
+   * - ``~out_valid`` stuck at 0 in the partition's output skid
+     - The output register then loads only when the collector's boundary
+       register is ready, so the pipe stops one pixel earlier under
+       back-pressure. This happens only while the collector already holds a
+       pixel of the same pipe, and no output beat moves. The unit holds fewer
+       beats under back-pressure (the workload takes the beats of its
+       throttled window up to three cycles later).
+   * - ``~(skid_valid | load_skid)`` stuck at 0 in the partition's fragment
+       skid
+     - The partition's ``frag_ready`` then falls for a cycle after every
+       cycle in which its output register was held, even with the second
+       entry free. The distributor's boundary register absorbs this at full
+       rate, and no output beat moves in any run. The unit takes in fewer
+       beats while a pipe waits for a fill (the workload takes its last
+       warm-up beats 160 cycles later).
+   * - ``clamp_far`` cleared while the front end stalls
+     - The clamp stage sends the near level of its fragment again after the
+       stall, and the level lerp loads the same near colour twice, so the
+       pixels are right and one lookup cycle is lost. On hits the front end
+       stalls only while the output registers of the pipe are full, so the
+       pipe makes up the cycle before the output needs its next pixel. The
+       lost cycles show only after misses, whose timing the interface leaves
+       open (the workload's warm-up beats leave up to 69 cycles later).

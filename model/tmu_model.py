@@ -157,7 +157,7 @@ class Sample:
         self.err = 0
 
 
-def sample(table, word, err_shift=0, patched=False):
+def sample(table, word, err_shift=0, patched=False, test_mode=False):
     s, t, lod = unpack_fragment(word)
     clip_levels = table.clip_levels
     result = Sample()
@@ -191,7 +191,8 @@ def sample(table, word, err_shift=0, patched=False):
         u1 = (u0 + 1) & size_mask
         v1 = (v0 + 1) & size_mask
         texels = [table.texel(level, u, v) for (u, v) in ((u0, v0), (u1, v0), (u0, v1), (u1, v1))]
-        words = [memory_word(texel.address) for texel in texels]
+        # test mode forces the SRAM read data to zero, but tags and error bits work as usual
+        words = [0 if test_mode else memory_word(texel.address) for texel in texels]
         top = lerp_rgba(words[0], words[1], fu)
         bottom = lerp_rgba(words[2], words[3], fu)
         colours.append(lerp_rgba(top, bottom, fv))
@@ -259,12 +260,13 @@ class PipeCache:
 # whole unit
 
 class Tmu:
-    def __init__(self, clip_levels=8, patched=False, err_shift=0):
+    def __init__(self, clip_levels=8, patched=False, err_shift=0, test_mode=False):
         if not 6 <= clip_levels <= 12:
             raise ValueError("clip_levels must be 6 to 12")
         self.clip_levels = clip_levels
         self.patched = patched
         self.err_shift = err_shift
+        self.test_mode = test_mode
         self.table = LevelTable(clip_levels)
         self.pipes = [PipeCache() for _ in range(PIPES)]
         self.reset()
@@ -288,7 +290,7 @@ class Tmu:
         """Sample one fragment and run its two lookups in its pipe."""
         pipe_number = self.fragment_count % PIPES
         self.fragment_count += 1
-        result = sample(self.table, word, self.err_shift, self.patched)
+        result = sample(self.table, word, self.err_shift, self.patched, self.test_mode)
         pipe = self.pipes[pipe_number]
         result.pipe = pipe_number
         result.lookups = [pipe.lookup(level, texels) for level, texels in result.footprints]
@@ -313,13 +315,13 @@ class Tmu:
         return keep, err, pixels
 
 
-def run_case(beats, clip_levels=8, err_shift=0, patched=False):
+def run_case(beats, clip_levels=8, err_shift=0, patched=False, test_mode=False):
     """Run a list of ('beat', cfg, keep, data) and ('reset',) items.
 
     Returns the expected output beats of each segment between resets and the
     per-pipe request counts at the end of each segment.
     """
-    tmu = Tmu(clip_levels, patched, err_shift)
+    tmu = Tmu(clip_levels, patched, err_shift, test_mode)
     segments = []
     outputs = []
     for item in beats:
@@ -409,6 +411,18 @@ def self_test():
     # clamp at s = 0 wraps the footprint to the far edge of level 15
     texels = result.footprints[0][1]
     check("wrap at edge", [(x.u, x.v) for x in texels], [(31, 31), (0, 31), (31, 0), (0, 0)])
+
+    # test mode reads zero texels and keeps the error bit and the lines read
+    bad_line = next(line for line in range(0, 256 * 4096, 256) if bad_beat(line, 2) is not None)
+    table = LevelTable(8)
+    table.write(config_packet(15, 0, 0, bad_line >> 8))
+    word = fragment(64 << 15, 64 << 15, 0xF3)
+    normal = sample(table, word, 2)
+    tested = sample(table, word, 2, test_mode=True)
+    check("test mode pixel", (normal.pixel != 0, tested.pixel), (True, 0))
+    check("test mode error", (normal.err, tested.err), (1, 1))
+    check("test mode lines", [x.line for _, texels in tested.footprints for x in texels],
+          [x.line for _, texels in normal.footprints for x in texels])
 
     # cache: pointer, lowest bank first, eviction of a line hit by the same footprint
     cache = PipeCache()

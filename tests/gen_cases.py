@@ -29,9 +29,14 @@ MARK_WINDOW_END = 1 << 1
 MARK_PROBE = 1 << 2
 MARK_READY_HIGH = 1 << 3
 MARK_READY_FREE = 1 << 4
+MARK_THROTTLE_START = 1 << 5
+MARK_THROTTLE_END = 1 << 6
 
 HIT_LATENCY = 17
 TEXEL = 256
+
+# pix_ready in the throttled window, one bit a cycle from bit 0: high seven cycles of eight
+THROTTLE_PATTERN = 0b01111111
 
 # low - 0.5, low, low + 0.5, low + 1023 and low + 1023.5 texels, and the exact bounds
 EDGE_OFFSETS = (-128, -1, 0, 128, 1023 * TEXEL, 1023 * TEXEL + 128, 1024 * TEXEL - 1, 1024 * TEXEL)
@@ -58,11 +63,11 @@ def at(level, x, y, lod, rng=None):
 
 class Case:
     def __init__(self, name, clip_levels, seed, err_shift=0, pix_low=0, ar_low=0, r_gap=0,
-                 latency=(8, 24), interleave=True, frag_gap=0):
+                 latency=(8, 24), interleave=True, frag_gap=0, test_mode=False):
         self.name = name
         self.clip_levels = clip_levels
         self.rng = random.Random(seed)
-        self.tmu = model.Tmu(clip_levels, err_shift=err_shift)
+        self.tmu = model.Tmu(clip_levels, err_shift=err_shift, test_mode=test_mode)
         self.lines = [HEADER]
         self.beats = 0
         self.outputs = 0
@@ -71,7 +76,7 @@ class Case:
         self.wait_cycles = 0
         self.recent = []
         setup = (err_shift | pix_low << 8 | ar_low << 16 | r_gap << 24 | latency[0] << 32
-                 | latency[1] << 40 | int(interleave) << 48 | frag_gap << 56)
+                 | latency[1] << 40 | int(interleave) << 48 | frag_gap << 56 | int(test_mode) << 64)
         self.add(SETUP, setup)
 
     def add(self, kind, payload):
@@ -133,8 +138,8 @@ class Case:
         self.add(IDLE, cycles)
         self.wait_cycles += cycles
 
-    def mark(self, bits, latency=0):
-        self.add(MARK, latency << 16 | bits)
+    def mark(self, bits, latency=0, pattern=0):
+        self.add(MARK, pattern << 24 | latency << 16 | bits)
 
     def pixhold(self, cycles, release_beat=0xFF):
         self.add(PIXHOLD, release_beat << 16 | cycles)
@@ -252,6 +257,13 @@ def case_workload(clip_levels):
     case.mark(MARK_WINDOW_END)
     case.mark(MARK_READY_FREE)
     assert case.tmu.requests() == before, "workload window must hit"
+
+    # the same hits in reverse order, with pix_ready on a fixed pattern
+    case.mark(MARK_THROTTLE_START, pattern=THROTTLE_PATTERN)
+    case.note("throttled window")
+    case.stream(fragments[::-1])
+    case.mark(MARK_THROTTLE_END)
+    assert case.tmu.requests() == before, "throttled window must hit"
 
     # latency probes
     for probe in range(4):
@@ -745,6 +757,24 @@ def case_dr3(clip_levels):
     return case
 
 
+def case_testmode(clip_levels):
+    case = Case("testmode", clip_levels, 1111, err_shift=2, pix_low=15, ar_low=15, r_gap=15,
+                latency=(4, 30), frag_gap=10, test_mode=True)
+    rng = case.rng
+    view = (rng.getrandbits(20), rng.getrandbits(20))
+    case.config_view(*view, random_bases(rng))
+    scene(case, view, 80, configs=1)
+    case.note("reset in mid-traffic, then the reset table")
+    case.reset(10, 3)
+    case.stream([at(0, rng.randrange(2 * TEXEL, 1000 * TEXEL), rng.randrange(2 * TEXEL, 1000 * TEXEL),
+                    rng.randrange(0x60), rng) for _ in range(12)])
+    case.config_view(*view, random_bases(rng))
+    scene(case, view, 60, configs=0)
+    assert case.error_lanes > 10, "testmode case must show error bits"
+    case.finish()
+    return case
+
+
 def build_cases(clip_levels):
     return [
         case_workload(clip_levels),
@@ -758,6 +788,7 @@ def build_cases(clip_levels):
         case_dr6(clip_levels),
         case_dr3(clip_levels),
         case_stress(clip_levels),
+        case_testmode(clip_levels),
     ]
 
 
