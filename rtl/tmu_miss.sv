@@ -139,19 +139,4 @@ module tmu_miss
   assign fill_beat = beat + 4'(fill_write);
   assign fill_done = fill_write & fill_last_q;
 
-  // fill protocol
-  logic in_reset;
-
-  assign in_reset = !rst_n;
-
-  no_fill_without_request: assert property (
-    @(posedge clk) disable iff (in_reset)
-    !fill_valid || (request_open && !miss_valid && !fill_done)
-  );
-
-  at_most_sixteen_beats: assert property (
-    @(posedge clk) disable iff (in_reset)
-    !(fill_write && beat == 4'd15) || fill_last_q
-  );
-
 endmodule

@@ -466,9 +466,11 @@ module tmu_pipe
   assign scan_out = '0;
 
   // checks
+  // From a random power-up state the local synchronizer can read released
+  // while the pin already holds reset, so both keep the checks off.
   logic in_reset;
 
-  assign in_reset = !rst_n_sync;
+  assign in_reset = !rst_n || !rst_n_sync;
 
   single_port: assert property (
     @(posedge clk) disable iff (in_reset)
@@ -480,6 +482,17 @@ module tmu_pipe
   fill_avoids_reads: assert property (
     @(posedge clk) disable iff (in_reset)
     !(fill_write && (tag_valid || access_valid))
+  );
+
+  no_fill_without_request: assert property (
+    @(posedge clk) disable iff (in_reset)
+    !fill_valid || (request_open && !miss_valid && !fill_done)
+  );
+
+  // a write of beat 15 advances the beat count to 0 and must be the last
+  at_most_sixteen_beats: assert property (
+    @(posedge clk) disable iff (in_reset)
+    !(fill_write && fill_beat == 4'd0) || fill_done
   );
 
   cfg_when_empty: assert property (
