@@ -9,6 +9,7 @@ include flow/common/kit.mk
 
 BUILD_DIR := $(abspath $(BUILD))
 PLATFORM_DIR := $(BUILD_DIR)/platform/ihp-sg13g2
+RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 .PHONY: help ci platform clean
 .DELETE_ON_ERROR:
@@ -17,7 +18,9 @@ help:
 	@echo "each level, LEVEL = pipe or top:"
 	@echo "  synth-LEVEL floorplan-LEVEL gpl-LEVEL place-LEVEL"
 	@echo "  check-LEVEL equiv-LEVEL timing-LEVEL picture-LEVEL"
+	@echo "  cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL gds-LEVEL spef-LEVEL layout-LEVEL"
 	@echo "partition only: outline-pipe abstract-pipe"
+	@echo "signoff: both levels to GDS, then sign-off of each and the own checks"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
 
@@ -81,12 +84,14 @@ pipe_DESIGN ?= designs/tmu_pipe.json
 pipe_SDC ?= constraints/tmu_pipe.func.sdc
 pipe_BOXES =
 pipe_VIEWS =
+pipe_GDS_INPUTS = flow/common/pin_shapes.py
 
 top_NAME = loach_tmu
 top_DESIGN ?= design.json
 top_SDC ?= constraints/loach_tmu.func.sdc
 top_BOXES = tmu_pipe
 top_VIEWS = $(BUILD)/tmu_pipe/tmu_pipe.lef $(BUILD)/tmu_pipe/tmu_pipe_slow.lib $(BUILD)/tmu_pipe/tmu_pipe_fast.lib $(BUILD)/tmu_pipe/tmu_pipe_typ.lib
+top_GDS_INPUTS = flow/common/pin_shapes.py $(BUILD)/tmu_pipe/final.gds
 
 # The sources are the "files" and "inc" lists of a level's JSON file.
 json_list = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2], [])))' $(1) $(2)))
@@ -94,6 +99,18 @@ json_list = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" 
 LAYOUT_INPUTS = $(addprefix flow/common/,kit.mk platform.mk tracks.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl)
 
 stage_time = /usr/bin/time -f '%e s' -o
+
+# Each stage keeps a digest of its own settings, rewritten only when they
+# change, so that a stage restarts for an edit of its settings and not for a
+# touched file. $(1) digest, $(2) files, $(3) make values
+settings = @mkdir -p $(dir $(1)); { md5sum $(2) /dev/null; echo '$(3)'; } > $(1).new; \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# settings read only by the stages after placement
+LATE_INPUTS = cts.mk route.mk pre_global_route.tcl
+
+.PHONY: FORCE
+FORCE:
 
 # layout tool alone on a saved stage: $(1) variables, $(2) script
 layout_run = $(1) $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(2)
@@ -107,7 +124,12 @@ $(1)_RESULTS := $(BUILD_DIR)/$$($(1)_NAME)/results/ihp-sg13g2/$$($(1)_NAME)/base
 $(1)_LIBS := $(STD_SLOW_LIB) $(SRAM_SLOW_LIB) $$(filter %_slow.lib,$$($(1)_VIEWS))
 $(1)_LEFS := $(TECH_LEF_KIT) $(STD_LEF) $(SRAM_LEF) $$(filter %.lef,$$($(1)_VIEWS))
 $(1)_CONFIG := flow/$$($(1)_NAME)/config.mk
-$(1)_FLOW := $$($(1)_CONFIG) $$(wildcard flow/$$($(1)_NAME)/*.tcl flow/$$($(1)_NAME)/*.mk) $(LAYOUT_INPUTS)
+$(1)_FLOW := $$($(1)_CONFIG) $$(filter-out $$(addprefix flow/$$($(1)_NAME)/,$$(LATE_INPUTS)),$$(wildcard flow/$$($(1)_NAME)/*.tcl flow/$$($(1)_NAME)/*.mk)) $(LAYOUT_INPUTS)
+$(1)_CTS_INPUTS := $$(wildcard flow/$$($(1)_NAME)/cts.mk) flow/common/post_cts.tcl
+$(1)_GRT_INPUTS := $$(wildcard flow/$$($(1)_NAME)/route.mk flow/$$($(1)_NAME)/pre_global_route.tcl) flow/common/fastroute.tcl
+$(1)_ROUTE_INPUTS := $$(wildcard flow/$$($(1)_NAME)/route.mk)
+$(1)_FINAL_INPUTS := flow/common/final.mk
+$(1)_SPEFS := $$(foreach corner,slow typ fast,$(BUILD)/$$($(1)_NAME)/$$($(1)_NAME)_$$(corner).spef)
 
 # The stock flow runs the layout stages. Synthesis is done here, and its
 # results are handed over as old files that the flow must not remake.
@@ -118,6 +140,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-$(1) floorplan-$(1) gpl-$(1) place-$(1) check-$(1) equiv-$(1) timing-$(1) picture-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) spef-$(1) area-$(1) layout-$(1)
 
 synth-$(1): $$($(1)_DIR)/synth/$$($(1)_NAME).v
 floorplan-$(1): $$($(1)_DIR)/floorplan.def
@@ -127,6 +150,14 @@ check-$(1): $$($(1)_DIR)/gpl.check
 equiv-$(1): $$($(1)_DIR)/equiv/proved
 timing-$(1): $$($(1)_DIR)/timing.rpt
 picture-$(1): $$($(1)_DIR)/place.png
+cts-$(1): $$($(1)_DIR)/cts.def
+grt-$(1): $$($(1)_DIR)/grt.def
+route-$(1): $$($(1)_DIR)/route.def
+final-$(1): $$($(1)_DIR)/final.def
+gds-$(1): $$($(1)_DIR)/final.gds
+spef-$(1): $$($(1)_SPEFS)
+area-$(1): $$($(1)_DIR)/area.rpt
+layout-$(1): $$($(1)_DIR)/final.gds $$($(1)_SPEFS) $$($(1)_DIR)/area.rpt $$($(1)_DIR)/final.png
 
 $$($(1)_DIR)/synth/$$($(1)_NAME).v: $$($(1)_DESIGN) $$($(1)_RTL) $$($(1)_SDC) $$($(1)_VIEWS) tools/synth.tcl
 	@test -f $$($(1)_DESIGN) || { echo "$$($(1)_DESIGN) is missing"; exit 1; }
@@ -139,7 +170,10 @@ $$($(1)_DIR)/synth/$$($(1)_NAME).v: $$($(1)_DESIGN) $$($(1)_RTL) $$($(1)_SDC) $$
 	@cat $$(@D)/figures.txt
 
 # floorplan: macros, pins, scan flops and the power grid
-$$($(1)_DIR)/floorplan.def: $$($(1)_DIR)/synth/$$($(1)_NAME).v $$($(1)_SDC) $$($(1)_FLOW) $(PLATFORM_DIR)/views.txt
+$$($(1)_DIR)/floorplan.settings: FORCE
+	$$(call settings,$$@,$$($(1)_FLOW),$(LAYOUT_PLACE_ARGS))
+
+$$($(1)_DIR)/floorplan.def: $$($(1)_DIR)/synth/$$($(1)_NAME).v $$($(1)_SDC) $$($(1)_DIR)/floorplan.settings $(PLATFORM_DIR)/views.txt
 	mkdir -p $$($(1)_RESULTS)
 	rm -f $$($(1)_RESULTS)/[123]_*
 	cp $$< $$($(1)_RESULTS)/1_2_yosys.v
@@ -156,6 +190,58 @@ $$($(1)_DIR)/gpl.def: $$($(1)_DIR)/floorplan.def
 $$($(1)_DIR)/place.def: $$($(1)_DIR)/gpl.def
 	$(stage_time) $$($(1)_DIR)/place.time $$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$$(call layout_run,ODB_FILE=$$($(1)_RESULTS)/3_place.odb DEF_FILE=$$@,flow/common/write_def.tcl)
+
+# clock tree, then timing repair on constraints read again over the tree
+$$($(1)_DIR)/cts.settings: FORCE
+	$$(call settings,$$@,$$($(1)_CTS_INPUTS),$(LAYOUT_CTS_ARGS))
+
+$$($(1)_DIR)/cts.def: $$($(1)_DIR)/place.def $$($(1)_DIR)/cts.settings
+	$(stage_time) $$($(1)_DIR)/cts.time $$($(1)_ORFS) do-4_1_cts do-4_cts
+	$$(call layout_run,ODB_FILE=$$($(1)_RESULTS)/4_cts.odb DEF_FILE=$$@,flow/common/write_def.tcl)
+
+# global route with repair and antenna diodes
+$$($(1)_DIR)/grt.settings: FORCE
+	$$(call settings,$$@,$$($(1)_GRT_INPUTS),)
+
+$$($(1)_DIR)/grt.def: $$($(1)_DIR)/cts.def $$($(1)_DIR)/grt.settings
+	$(stage_time) $$($(1)_DIR)/grt.time $$($(1)_ORFS) do-5_1_grt
+	$$(call layout_run,ODB_FILE=$$($(1)_RESULTS)/5_1_grt.odb DEF_FILE=$$@,flow/common/write_def.tcl)
+
+# detailed route, antenna repair and filler cells
+$$($(1)_DIR)/route.settings: FORCE
+	$$(call settings,$$@,$$($(1)_ROUTE_INPUTS),)
+
+$$($(1)_DIR)/route.def: $$($(1)_DIR)/grt.def $$($(1)_DIR)/route.settings
+	$(stage_time) $$($(1)_DIR)/route.time $$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call layout_run,ODB_FILE=$$($(1)_RESULTS)/5_route.odb DEF_FILE=$$@,flow/common/write_def.tcl)
+
+# final database, netlist and parasitics
+$$($(1)_DIR)/final.settings: FORCE
+	$$(call settings,$$@,$$($(1)_FINAL_INPUTS),)
+
+$$($(1)_DIR)/final.def: $$($(1)_DIR)/route.def $$($(1)_DIR)/final.settings
+	$(stage_time) $$($(1)_DIR)/final.time $$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $$($(1)_RESULTS)/6_final.def $$@
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/final.v
+
+# GDS by the flow's merge, with the pin shapes also on the drawing datatype
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $$($(1)_GDS_INPUTS)
+	$(stage_time) $$($(1)_DIR)/gds.time $$($(1)_ORFS) do-gds
+	klayout -b -r flow/common/pin_shapes.py -rd input=$$($(1)_RESULTS)/6_final.gds -rd output=$$@
+
+# standard-cell area over the core less the macros, as routed
+$$($(1)_DIR)/area.rpt: $$($(1)_DIR)/final.def flow/common/area.tcl
+	$$(call layout_run,ODB_FILE=$$($(1)_RESULTS)/6_final.odb FILL_PATTERN=sg13g2_fill_* AREA_REPORT=$$@,flow/common/area.tcl)
+	@cat $$@
+
+# parasitics of the routed level at each corner
+$$($(1)_SPEFS) &: $$($(1)_DIR)/final.def flow/common/spef.tcl
+	$$(call layout_run,ODB_FILE=$$($(1)_RESULTS)/6_final.odb RCX_RULES=$(RCX_RULES) \
+	  SPEF_STEM=$$($(1)_DIR)/$$($(1)_NAME),flow/common/spef.tcl)
+
+$$($(1)_DIR)/final.png: $$($(1)_DIR)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$$($(1)_LEFS)" PICTURE_DEF=$$< PICTURE_FILE=$$@ \
+	openroad -no_init -no_splash -exit flow/common/picture.tcl
 
 $$($(1)_DIR)/gpl.check: $$($(1)_DIR)/gpl.def flow/common/check_place.tcl
 	CHECK_STAGE=3_3_place_gp CHECK_SDC=2_floorplan.sdc CHECK_SDC_SOURCE=$$(abspath $$($(1)_SDC)) \
@@ -193,22 +279,45 @@ $(eval $(call level_rules,top))
 outline-pipe: $(pipe_DIR)/synth/tmu_pipe.v
 	python3 flow/tmu_pipe/outline.py $(pipe_DIR)/synth/figures.txt $(SRAM_LEF) $(STD_SLOW_LIB)
 
-# views of the placed partition for the top, one corner a session
+# Views of the partition for the top, one corner a session, from the routed
+# database once it exists and else from the placed one, which CI uses
+pipe_VIEW_STAGE ?= $(if $(wildcard $(pipe_DIR)/final.def),final,place)
+pipe_VIEW_DB = $(if $(filter final,$(pipe_VIEW_STAGE)),6_final,3_place)
+
 abstract-pipe: $(top_VIEWS)
 
-$(top_VIEWS) &: $(pipe_DIR)/place.def flow/common/abstract.tcl
-	$(call layout_run,ODB_FILE=$(pipe_RESULTS)/3_place.odb SDC_IN=$(pipe_RESULTS)/3_place.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(STD_SLOW_LIB) $(SRAM_SLOW_LIB)" VIEW_LIB=$(pipe_DIR)/tmu_pipe_slow.lib \
-	  VIEW_LEF=$(pipe_DIR)/tmu_pipe.lef VIEW_SDC=$(pipe_DIR)/tmu_pipe_views.sdc,flow/common/abstract.tcl)
-	$(call layout_run,ODB_FILE=$(pipe_RESULTS)/3_place.odb SDC_IN=$(pipe_RESULTS)/3_place.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(STD_FAST_LIB) $(SRAM_FAST_LIB)" VIEW_LIB=$(pipe_DIR)/tmu_pipe_fast.lib \
-	  VIEW_SDC=$(pipe_DIR)/tmu_pipe_views.sdc,flow/common/abstract.tcl)
-	$(call layout_run,ODB_FILE=$(pipe_RESULTS)/3_place.odb SDC_IN=$(pipe_RESULTS)/3_place.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(STD_TYP_LIB) $(SRAM_TYP_LIB)" VIEW_LIB=$(pipe_DIR)/tmu_pipe_typ.lib \
-	  VIEW_SDC=$(pipe_DIR)/tmu_pipe_views.sdc,flow/common/abstract.tcl)
+# $(1) corner, $(2) Liberty files
+view_run = $(call layout_run,ODB_FILE=$(pipe_RESULTS)/$(pipe_VIEW_DB).odb SDC_IN=$(pipe_RESULTS)/$(pipe_VIEW_DB).sdc \
+  PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(2)" VIEW_LIB=$(pipe_DIR)/tmu_pipe_$(1).lib VIEW_SDC=$(pipe_DIR)/tmu_pipe_views.sdc \
+  $(if $(filter final,$(pipe_VIEW_STAGE)),VIEW_SPEF=$(pipe_DIR)/tmu_pipe_$(1).spef) \
+  $(if $(filter slow,$(1)),VIEW_LEF=$(pipe_DIR)/tmu_pipe.lef),flow/common/abstract.tcl)
+
+$(top_VIEWS) &: $(pipe_DIR)/$(pipe_VIEW_STAGE).def $(if $(filter final,$(pipe_VIEW_STAGE)),$(pipe_SPEFS)) flow/common/abstract.tcl
+	$(call view_run,slow,$(STD_SLOW_LIB) $(SRAM_SLOW_LIB))
+	$(call view_run,fast,$(STD_FAST_LIB) $(SRAM_FAST_LIB))
+	$(call view_run,typ,$(STD_TYP_LIB) $(SRAM_TYP_LIB))
 
 # the README's picture of the top, four microns a pixel
 readme-picture: $(top_DIR)/place.def flow/common/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(top_LEFS)" PICTURE_DEF=$< PICTURE_FILE=doc/images/loach_tmu.png \
 	PICTURE_RESOLUTION=4 openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+# Whole sign-off from a clean checkout: the partition to GDS, its routed
+# views, the top to GDS, then one sign-off run a level and the own checks.
+# Every part runs even after a failure, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+.PHONY: signoff
+
+SIGNOFF_FAILED = $(BUILD)/signoff.failed
+
+signoff:
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) layout-pipe || touch $(SIGNOFF_FAILED)
+	$(MAKE) abstract-pipe layout-top || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/tmu_pipe.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) signoff/loach_tmu.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	if [ -f scripts/checks.mk ]; then $(MAKE) -k own-checks || touch $(SIGNOFF_FAILED); fi
+	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: a level or a check failed"; exit 1; fi
+
+-include scripts/checks.mk

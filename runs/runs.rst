@@ -8,16 +8,32 @@ setup uncertainty, and ``scan_en`` held low (function). Hold is not repaired
 before the clock tree. Area is the placed standard-cell area of the level
 alone. A dash marks a figure that the stage does not give yet.
 
-=====  ==========  =========  ===========  ========  ======  =====  ========  =====  ===========  ==========================
-Run    Commit      Level      Stage        WNS       TNS     Hold   Overflow  DRC    Area (um2)   Decided
-=====  ==========  =========  ===========  ========  ======  =====  ========  =====  ===========  ==========================
-R01    before      tmu_pipe   placement    +0.524    0       -0.48  \-        \-     222,484      outline too large
+Rows of a sign-off run give its slack on extracted parasitics with
+propagated clocks, setup at the slow corner and hold at the fast one in
+``func``. Their overflow is that of global route, in tracks over the
+adjusted capacity, DRC counts the deck's markers, and area is the routed
+standard-cell area of the level without filler cells.
+
+=====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
+Run    Commit   Level      Stage      WNS     TNS    Hold    Overflow  DRC    Area (um2)  Decided
+=====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
+R01    before   tmu_pipe   placement  +0.524  0      -0.48   \-        \-     222,484     outline too large
        1694af1
-R02    1694af1     both       synthesis    \-        \-      \-     \-        \-     \-           ``CLIP_LEVELS`` = 6
-R03    40964e4     tmu_pipe   placement    +0.667    0       -0.47  \-        \-     233,452      trial placement met
-R03    40964e4     loach_tmu  placement    +1.178    0       +0.14  \-        \-     \-           trial placement met
-R05    7759a7f     both       CI           \-        \-      \-     \-        \-     \-           CI passes, 4 min 24 s
-=====  ==========  =========  ===========  ========  ======  =====  ========  =====  ===========  ==========================
+R02    1694af1  both       synthesis  \-      \-     \-      \-        \-     \-          ``CLIP_LEVELS`` = 6
+R03    40964e4  tmu_pipe   placement  +0.667  0      -0.47   \-        \-     233,452     trial placement met
+R03    40964e4  loach_tmu  placement  +1.178  0      +0.14   \-        \-     \-          trial placement met
+R05    7759a7f  both       CI         \-      \-     \-      \-        \-     \-          CI passes, 4 min 24 s
+R06    after    tmu_pipe   sign-off   +0.406  0      +0.078  0         0      237,262     ``scan_out`` buffered,
+       7759a7f                                                                            PASS
+R07    after    loach_tmu  sign-off   +0.773  0      +0.054  44        0      217,688     ARADDR allowed,
+       df52bd8                                                                            ``scan_in`` buffered,
+                                                                                          gatesim check fixed in
+                                                                                          RTL
+R08    after    tmu_pipe   sign-off   +0.372  0      +0.070  0         0      235,808     PASS, utilization
+       1576a1e                                                                            50.54%
+R08    after    loach_tmu  sign-off   +0.572  0      +0.054  31        0      217,962     PASS, ``make signoff``
+       1576a1e                                                                            in 20 min 20 s
+=====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
 -------
@@ -27,3 +43,6 @@ Records
 * ``r03_trial_placement.rst``: both levels placed on the designed floorplan.
 * ``r04_bench_and_mutants.rst``: the bench, coverage and mutants on the RTL.
 * ``r05_ci_clean_checkout.rst``: continuous integration on a clean checkout.
+* ``r06_partition_to_gds.rst``: the partition to GDS and its sign-off.
+* ``r07_top_to_gds.rst``: the top to GDS and its first sign-off.
+* ``r08_whole_signoff.rst``: ``make signoff`` on both levels, both passing.

@@ -60,10 +60,21 @@ lef = "$pipe/tmu_pipe.lef"
 gds = "$pipe/final.gds"
 lib = { slow = "$pipe/tmu_pipe_slow.lib", typical = "$pipe/tmu_pipe_typ.lib", fast = "$pipe/tmu_pipe_fast.lib" }
 
+# The top has over 10,000 cells, where a release also leaves out the kit's
+# extra rules. They run on one core over the whole 4 mm2 die.
+[decks]
+extra_rules = false
+
 [[allow]]
 what = "constant_output"
 names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
 reason = "every read is one INCR burst of 16 beats of 16 bytes, so ARLEN, ARSIZE and ARBURST are tied to 15, 4 and 1"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+         "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]"]
+reason = "a read fetches one line of 256 bytes from a line address, so the low eight bits of ARADDR are zero"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-# Views of a placed block for its parent, one corner a session: with several
+# Views of a block for its parent, one corner a session: with several
 # corners loaded the fast view takes the slow clock-to-output times.
 read_db $::env(ODB_FILE)
 foreach lib $::env(LIBS) {
@@ -6,7 +6,8 @@ foreach lib $::env(LIBS) {
 }
 
 # The driving cells name the slow library, which the view must not carry
-# into the parent's other corners.
+# into the parent's other corners. They would also count the clock port's
+# driver into every arc.
 set source [open $::env(SDC_IN)]
 set view [open $::env(VIEW_SDC) w]
 foreach line [split [read $source] "\n"] {
@@ -17,9 +18,15 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $view
 read_sdc $::env(VIEW_SDC)
-
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# parasitics: estimated on a placed block, extracted on a routed one
+if { [info exists ::env(VIEW_SPEF)] } {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set cell [[ord::get_db_block] getName]
 write_timing_model -cell_name $cell -library_name [file rootname [file tail $::env(VIEW_LIB)]] $::env(VIEW_LIB)

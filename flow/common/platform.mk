@@ -18,6 +18,3 @@ export MIN_ROUTING_LAYER = Metal2
 
 # placement
 export OR_SEED = 1
-
-# finishing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -58,6 +58,20 @@ proc pin_net { inst pin } {
   return $net
 }
 
+# A buffer beside the flop, from the net to a new one. It is dont-touch, so
+# that repair does not remove it again.
+proc port_buffer { block net name net_name flop } {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block $net_name]
+  [$buffer findITerm X] connect $out
+  $buffer setDoNotTouch 1
+  return $out
+}
+
 # An instance whose outputs no longer drive anything goes, and so do the
 # drivers that fed only it.
 proc remove_dead { inst } {
@@ -103,8 +117,11 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     set order [lreplace $order end-1 end $last [lindex $order end-1]]
   }
 
+  # scan_in and scan_out each get a buffer of their own, since the flow has
+  # buffered the ports before the chains exist and the last Q also feeds logic
   set bit [expr { $first + $chain }]
-  set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set previous [port_buffer $block [[$block findBTerm "scan_in\[$bit\]"] getNet] \
+    "scan_in_buffer_$bit" "scan_in_net_$bit" [lindex $order 0 0]]
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SCD] connect $previous
@@ -116,7 +133,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set old [[$port getNet] getName]
   set driver [[$port getNet] getFirstOutput]
   $port disconnect
-  $port connect $previous
+  $port connect [port_buffer $block $previous "scan_out_buffer_$bit" "scan_out_net_$bit" [lindex $order end 0]]
   if { $driver != "NULL" } {
     remove_dead [$driver getInst]
   }
@@ -126,6 +143,10 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   lappend report "chain $bit: [llength $order] flops, first [[lindex $order 0 0] getName], last [[lindex $order end 0] getName]"
 }
+
+# the port buffers' supply pins, which the check after placement looks at
+global_connect
+
 set chain_file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach line $report {
   utl::info FLW 912 "scan $line"

@@ -9,6 +9,7 @@ export SYNTH_NETLIST_FILES = $(BUILD_DIR)/loach_tmu/synth/loach_tmu.v
 # partition views
 PIPE_VIEWS ?= $(BUILD_DIR)/tmu_pipe
 export ADDITIONAL_LEFS += $(PIPE_VIEWS)/tmu_pipe.lef
+export ADDITIONAL_GDS += $(PIPE_VIEWS)/final.gds
 export SLOW_LIB_FILES += $(PIPE_VIEWS)/tmu_pipe_slow.lib
 export FAST_LIB_FILES += $(PIPE_VIEWS)/tmu_pipe_fast.lib
 
@@ -36,7 +37,8 @@ export SCAN_NOT_LAST = *u_reset_sync*first_q*
 # each unit's cells together near the partition pins that it serves
 export PLACE_DENSITY = 0.6
 
-# clock tree, with the port budgets measured again on the built tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/loach_tmu/post_cts.tcl
-export CONSTRAINTS_SOURCE ?= $(SDC_FILE)
+# stages after placement, each in a file of its own so that an edit restarts
+# the flow from that stage
+include $(PROJECT_DIR)/flow/loach_tmu/cts.mk
+include $(PROJECT_DIR)/flow/loach_tmu/route.mk
+include $(PROJECT_DIR)/flow/common/final.mk

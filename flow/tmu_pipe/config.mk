@@ -29,3 +29,9 @@ export SCAN_NOT_LAST = *u_reset.first_q*
 
 # placement
 export PLACE_DENSITY = 0.72
+
+# stages after placement, each in a file of its own so that an edit restarts
+# the flow from that stage
+include $(PROJECT_DIR)/flow/tmu_pipe/cts.mk
+include $(PROJECT_DIR)/flow/tmu_pipe/route.mk
+include $(PROJECT_DIR)/flow/common/final.mk

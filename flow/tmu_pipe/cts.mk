@@ -1,0 +1,11 @@
+# clock tree, held to the Liberty fanout limit of 8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(LAYOUT_CTS_ARGS)
+
+# port budgets follow the tree, so repair waits for the constraints to be read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export CONSTRAINTS_SOURCE ?= $(SDC_FILE)
+
+# The SRAM inputs need about 0.34 ns of hold at the fast corner, which a
+# margin of 0.1 ns covers after extraction.
+export HOLD_SLACK_MARGIN = 0.1
