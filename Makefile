@@ -32,7 +32,7 @@ CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-model ci-bench ci-layout ci-early ci-floorplan model bench bench-sim floorplan-files readme-picture
 
-ci: ci-model ci-bench ci-layout ci-early ci-floorplan
+ci: ci-model ci-bench ci-layout ci-early ci-floorplan own-checks-test
 
 ci-model:
 	python3 model/tmu_model.py --self-test
