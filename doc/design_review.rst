@@ -92,8 +92,8 @@ passes. The status names what covers it now.
      - serious
      - The partition is at most 1.1:1, and the spine is about 750 um wide
        on a die of about 2600 x 1750 um. The free area of the spine is left
-       empty. As built, the partition is 863.04 x 786.24 um, the die
-       2466.24 x 1644.30 um and the spine 720 um.
+       empty. As built, the partition is 827.04 x 752.22 um, the die
+       2364.48 x 1576.26 um and the spine 690.24 um.
      - ``scripts/check_floorplan.py`` in CI holds the partition to at most
        1.1:1, the die to 1.5:1 and the channels to at most 50 um. The outline
        joins the sign-off limits at RTL freeze.
@@ -127,6 +127,34 @@ passes. The status names what covers it now.
        hit, checking the pixel and the request count of the FILLS records.
      - covered: ``+test=dr6`` passes
 
+
+Later change
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-7
+     - With the banks in pairs side by side on the north and south edges,
+       the pair sets a width of 853.28 um and the 1.1:1 limit a height of
+       776 um. The measured logic, 235,808 um2 routed, then fills 50.54% of
+       the core less the SRAMs, against the 56% target (run R08).
+     - serious
+     - The four banks form one column at the west edge, two pairs with
+       their pins facing a shared channel that also holds the bank output
+       registers and the hold buffers; the outline follows from the cells,
+       827.04 x 752.22 um.
+     - Routed utilization in sign-off's placement figures and the area
+       report (run R09); ``scripts/check_floorplan.py`` holds orientations,
+       halos and pin sides of the column in CI.
+     - covered: 57.67% routed, both levels pass sign-off (R09)
 
 Cases without a fault
 ---------------------

@@ -371,32 +371,39 @@ Partition
 
 The outline of ``tmu_pipe`` is near square, wider than tall, and derived
 under Main sizes and margins. Every signal pin is on the east edge, which
-faces the spine. The macros are placed to suit the data flow.
+faces the spine. The four banks form one column at the west edge, in two
+pairs whose pins face each other across a shared channel.
 
-======  =============  ===========  ============  ==========
-Bank    Parity (u, v)  Edge         Orientation   Pins face
-======  =============  ===========  ============  ==========
-0       even, even     north        R0            south
-1       odd, even      north        R0            south
-2       even, odd      south        MX            north
-3       odd, odd       south        MX            north
-======  =============  ===========  ============  ==========
+======  =============  ======================  ============  ==========
+Bank    Parity (u, v)  Place in the column     Orientation   Pins face
+======  =============  ======================  ============  ==========
+0       even, even     top, on the north edge  R0            south
+1       odd, even      second                  MX            north
+2       even, odd      third                   R0            south
+3       odd, odd       bottom, on the south    MX            north
+                       edge
+======  =============  ======================  ============  ==========
 
-Both pairs are pushed to the west edge. A placement halo of 40 um is kept on
-each macro's pin side and 10 um on its other sides. Both texels of one row
-of a footprint have the same parity of v, so each horizontal lerp takes its
-two texels from one pair. The bank output registers therefore form a band
-along each pin row, with the horizontal lerps beside them, and the vertical
-and level lerps fill the middle band between the rows. The front end (input
-skid, region test, clamp, address and tags) sits at mid-height near the east
-edge.
+Banks 0 and 1 hold the texels of even v and banks 2 and 3 those of odd v,
+so each horizontal lerp takes its two texels from one pair. Each pair's
+channel is 128.52 um wide: a halo of 40 um on both pin sides and a band of
+48.52 um of cells between them, which holds the bank output registers, the
+hold buffers of the bank inputs and the tie cells next to the pins. The
+pairs are 12.50 um apart, and the other sides of the banks keep a 10 um
+halo. East of the column, a band of 390.80 um holds the lerp array next to
+the channel mouths and the front end (input skid, region test, clamp,
+address and tags) at mid-height near the east edge.
 
-The fill bits of banks 0 and 1 (``fill_data[63:0]``) enter at the north end
-of the pin edge and those of banks 2 and 3 (``fill_data[127:64]``) at its
-south end. Fragments, configuration, misses and pixels are at mid-height,
-with clock, reset and test pins among them. Pins are on Metal3 and Metal5,
-the kit's horizontal layers, so wires leave the east edge without a turn.
-Signals route on Metal2 to Metal5.
+The fill bits of banks 0 and 1 (``fill_data[63:0]``) enter at the height of
+the north channel and those of banks 2 and 3 (``fill_data[127:64]``) at
+the height of the south channel. Fragments, configuration, misses, pixels,
+clock, reset and test pins lie between them. Pins are on Metal3 and
+Metal5, the kit's horizontal layers, so wires leave the east edge without a
+turn. Signals route on Metal2 to Metal5.
+
+The plan put the pairs side by side on the north and south edges. That
+arrangement sets a width of 853.28 um, and with the measured cell area it
+could not reach 56% (the *Loach-TMU design review*, DR-7).
 
 Top
 ~~~
@@ -530,42 +537,33 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The core area A of ``tmu_pipe`` follows from the routed cell area C, the
-SRAM area S and the utilization of 56%, as A = C / 0.56 + S. Each macro is
-416.64 x 118.78 um, so S = 4 x 49,488 = 197,954 um2.
+SRAM area S and the utilization U, as A = C / U + S. Each macro is
+416.64 x 118.78 um, so S = 4 x 49,488 = 197,954 um2. The outline is sized
+for 58% from the synthesized area with scan flops (210,071 um2) and 13%
+growth for the tree and the repairs, which the routed run measured.
 
-Two macros side by side set a lower bound on the width. They stand flush
-with the west edge, 10 um apart (one halo's width, since no cell may stand
-in the halo of either), with a 10 um halo east of the pair, which makes
-2 x 416.64 + 10 + 10 = 853.28 um. At 1.1:1 this bound needs a height of at
-least 776 um. Below a cell area of about 261,000 um2 the macros, not the
-utilization, set the outline, and 56% can no longer be reached in a
-near-square outline with this arrangement of the banks.
+The column sets a width of at least 416.64 + 10 um plus the logic band, and
+a height of at least 4 x 118.78 + 2 x 40 + 10 = 565 um, so the cells and
+the aspect limit set the outline, not the macros.
 
 =========================================  ======================
 Quantity                                   Value
 =========================================  ======================
-synthesized cell area at N = 6             183,936 um2
-growth for scan flops                      about 26,000 um2
-placed cell area (scan and repair)         233,452 um2
-core, the least the bank pair allows       853.44 x 778.68 um
-core less SRAM area                        466,603 um2
-placed utilization                         50.0%
-outline with its margins                   863.04 x 786.24 um, 1.098:1
-routed cell area that 56% needs            261,300 um2
+synthesized cell area with scan flops      210,071 um2
+routed cell area, without fill             236,888 um2
+core                                       817.44 x 744.66 um
+core less SRAM area                        410,761 um2
+routed utilization                         57.67%
+outline with its margins                   827.04 x 752.22 um, 1.099:1
 =========================================  ======================
 
-The placed figures come from the placement run recorded in the run table.
-The clock tree and the repairs after it are expected to add 10 to 15% to
-the placed cell area, which would bring the routed utilization to 55 to
-57%. The routed database at RTL freeze measures it. The plan's own estimate
-of 0.33 mm2 of cells would have needed an outline of about 930 x 846 um.
-
-Vertically, each macro row with its halos of 40 um and 10 um takes
-168.8 um, so the two rows take 337.6 um and leave a middle band of about
-441 um for the output registers, the lerp array and the front end.
+The routed figures come from run R09. The plan's side-by-side pairs needed
+a core of 853.44 x 778.68 um and gave 50.54% routed (run R08). The plan's
+own estimate of 0.33 mm2 of cells would have needed an outline of about
+930 x 846 um.
 
 At N = 6 the partition has 321 pins besides its supplies. Along an edge of
-786 um, Metal3 and Metal5 at a pitch of 0.42 um offer about 1,870 tracks
+752 um, Metal3 and Metal5 at a pitch of 0.42 um offer about 1,790 tracks
 each, so the pins take less than a tenth of the positions.
 
 Top die and spine
@@ -589,10 +587,10 @@ design review* rejected under DR-4. Near-square partitions and a 1.5:1 die
 together set a spine of about 750 um, far wider than the top's logic needs.
 
 The top's floorplan derives its die from the measured partition outline of
-863.04 x 786.24 um. The channels are 49.14 um, a whole number of rows
+827.04 x 752.22 um. The channels are 49.14 um, a whole number of rows
 under 50 um, and the core stands 10.08 um and 11.34 um inside the die. The
-die is 2466.24 x 1644.30 um (1.4999:1) and the spine 720.00 um. The top's
-6,400 cells take about 0.15 mm2, an eighth of the spine's 1.17 mm2, and the
+die is 2364.48 x 1576.26 um (1.5:1) and the spine 690.24 um. The top's
+6,400 cells take about 0.15 mm2, an eighth of the spine's 1.07 mm2, and the
 rest of the spine is left empty.
 
 Each channel carries one bus across the width of a partition, with 133

@@ -33,6 +33,10 @@ R08    after    tmu_pipe   sign-off   +0.372  0      +0.070  0         0      23
        1576a1e                                                                            50.54%
 R08    after    loach_tmu  sign-off   +0.572  0      +0.054  31        0      217,962     PASS, ``make signoff``
        1576a1e                                                                            in 20 min 20 s
+R09    after    tmu_pipe   sign-off   +0.366  0      +0.054  10        0      236,888     bank column, PASS,
+       ab21a5f                                                                            utilization 57.67%
+R09    after    loach_tmu  sign-off   +0.646  0      +0.052  \-        0      220,203     PASS
+       ab21a5f
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -46,3 +50,4 @@ Records
 * ``r06_partition_to_gds.rst``: the partition to GDS and its sign-off.
 * ``r07_top_to_gds.rst``: the top to GDS and its first sign-off.
 * ``r08_whole_signoff.rst``: ``make signoff`` on both levels, both passing.
+* ``r09_bank_column.rst``: the bank column that reaches 56%, and its sign-off.

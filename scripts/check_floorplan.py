@@ -196,6 +196,16 @@ def halo_of(layout, name, box, core, sides):
     return any(owner in (None, name) and covers(rect, wanted) for owner, rect in layout["blockages"])
 
 
+def bank_numbers(names):
+    """The index in the instance names that tells the banks apart."""
+    digits = {name: re.findall(r"\d+", name) for name in names}
+    for position in range(min((len(found) for found in digits.values()), default=0)):
+        values = {name: int(found[position]) for name, found in digits.items()}
+        if len(set(values.values())) == len(values):
+            return values
+    return {}
+
+
 def on_edge(rect, die, edge):
     return {"west": rect[0] <= die[0] + 1e-6, "east": rect[2] >= die[2] - 1e-6,
             "south": rect[1] <= die[1] + 1e-6, "north": rect[3] >= die[3] - 1e-6}[edge]
@@ -297,17 +307,30 @@ def check_pipe_layout(report, layout, settings, masters):
     report.note("partition", "core less SRAM area", f"{core_area - sram_area:.0f} um2")
     report.row("partition", "placed utilization", f"{utilization:.1f} %", f">= {PLACED_UTILIZATION_FLOOR:.1f}", utilization >= PLACED_UTILIZATION_FLOOR)
 
-    middle = (core[1] + core[3]) / 2
-    for name, part in sorted(srams.items()):
-        box = bbox(part, masters)
-        north = (box[1] + box[3]) / 2 > middle
-        orient = ORIENTATIONS.get(part[4], part[4])
-        wanted = "R0" if north else "MX"
-        report.row("partition", f"{name} orientation", f"{orient} {'north' if north else 'south'}", wanted, orient == wanted)
+    # one column against the west edge, banks 0 to 3 from the north, each
+    # pair of one v parity facing its own pin channel
+    numbers = bank_numbers(srams)
+    boxes = {name: bbox(part, masters) for name, part in srams.items()}
+    column = sorted(srams, key=lambda name: -boxes[name][3])
+    order = " ".join(str(numbers.get(name, "?")) for name in column)
+    report.row("partition", "banks from north to south", order, "0 1 2 3", order == "0 1 2 3")
+    for name in column:
+        box = boxes[name]
+        orient = ORIENTATIONS.get(srams[name][4], srams[name][4])
+        wanted = "R0" if numbers.get(name) in (0, 2) else "MX"
+        report.row("partition", f"{name} orientation", orient, wanted, orient == wanted)
+        report.row("partition", f"{name} west side", f"{box[0]:.2f}", f"core edge {core[0]:.2f}", abs(box[0] - core[0]) < 1e-6)
         below, above = (SRAM_PIN_HALO, SRAM_HALO) if orient == "R0" else (SRAM_HALO, SRAM_PIN_HALO)
         present = halo_of(layout, name, box, core, (SRAM_HALO, below, SRAM_HALO, above))
         report.row("partition", f"{name} keep-out", "present" if present else "missing",
                    f"{SRAM_PIN_HALO:g} um pin side, {SRAM_HALO:g} um else", present)
+    if len(column) == 4:
+        for side, upper, lower in (("north", 0, 1), ("south", 2, 3)):
+            channel = boxes[column[upper]][1] - boxes[column[lower]][3]
+            report.row("partition", f"pin channel of the {side} pair", f"{channel:.2f} um", f">= {SRAM_PIN_HALO:g}",
+                       channel >= SRAM_PIN_HALO - 1e-6)
+        gap = boxes[column[1]][1] - boxes[column[2]][3]
+        report.row("partition", "gap between the pairs", f"{gap:.2f} um", f">= {SRAM_HALO:g}", gap >= SRAM_HALO - 1e-6)
 
     signal = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     astray = sorted(name for name, pin in signal.items() if pin["rect"] is None or not on_edge(pin["rect"], die, "east"))

@@ -7,8 +7,8 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/tmu_pipe.func.sdc
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/tmu_pipe/synth/tmu_pipe.v
 
 # floorplan, outline from outline.py
-export DIE_AREA = 0 0 863.04 786.24
-export CORE_AREA = 4.80 3.78 858.24 782.46
+export DIE_AREA = 0 0 827.04 752.22
+export CORE_AREA = 4.80 3.78 822.24 748.44
 export SRAM_MASTER = $(SRAM)
 export SRAM_HALO = 10
 export SRAM_PIN_HALO = 40

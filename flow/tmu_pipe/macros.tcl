@@ -1,6 +1,7 @@
-# Banks 0 and 1 sit on the north edge with their pins facing south, banks 2
-# and 3 on the south edge flipped to face north, both pairs against the west
-# edge. The bank number is the index that tells the instance names apart.
+# The four banks form one column against the west edge, bank 0 at the top.
+# Each pair of one v parity faces a shared pin channel: banks 0 and 2 are R0
+# with their pins south, banks 1 and 3 are MX with their pins north. The bank
+# number is the index that tells the instance names apart.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -40,39 +41,37 @@ foreach inst $banks {
 }
 set ordered [lsort -integer -index 0 $ordered]
 
-# placement
+# The column fills the core height, and the height that the banks leave goes
+# to the two channels, whose middle holds cells. With free rows above or
+# below the column, repair placed the buffers and ties of the pins at the west
+# end of each channel there, and their wires overflowed the narrow strip west
+# of the banks.
 set master [[lindex $banks 0] getMaster]
-set width [$master getWidth]
 set height [$master getHeight]
 set row [expr { round(3.78 * $dbu) }]
-set site [expr { round(0.48 * $dbu) }]
-# the two banks of a row share one halo's width between them, since no
-# cell may stand in either halo
-set gap [expr { round($::env(SRAM_HALO) * $dbu) }]
-set gap [expr { (($gap + $site - 1) / $site) * $site }]
+set pin_halo [expr { round($::env(SRAM_PIN_HALO) * $dbu) }]
+set halo [expr { round($::env(SRAM_HALO) * $dbu) }]
+set channel [expr { (([$core dy] - 4 * $height - $halo) / 2 / $row) * $row }]
+if { $channel < $pin_halo } {
+  utl::error FLW 904 "the core leaves channels of [ord::dbu_to_microns $channel] um, under one pin halo"
+}
 
-set x0 [$core xMin]
-set y_south [$core yMin]
-set y_north [expr { [$core yMin] + (([$core dy] - $height) / $row) * $row }]
-
+set x [$core xMin]
+set y(3) [$core yMin]
+set y(2) [expr { $y(3) + $height + $channel }]
+set y(0) [expr { [$core yMax] - $height }]
+set y(1) [expr { $y(0) - $channel - $height }]
+set position 0
 foreach entry $ordered {
   lassign $entry number inst
-  set column [expr { $number % 2 }]
-  set x [expr { $x0 + $column * ($width + $gap) }]
-  if { $number < 2 } {
-    $inst setOrient R0
-    $inst setLocation $x $y_north
-  } else {
-    $inst setOrient MX
-    $inst setLocation $x $y_south
-  }
+  $inst setOrient [expr { $position % 2 ? "MX" : "R0" }]
+  $inst setLocation $x $y($position)
   $inst setPlacementStatus FIRM
-  puts "bank $number: [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns [[$inst getBBox] yMin]] [$inst getOrient]"
+  puts "bank $number: [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y($position)] [$inst getOrient]"
+  incr position
 }
 
 # halos as placement blockages, wide on the pin side
-set pin_halo [expr { round($::env(SRAM_PIN_HALO) * $dbu) }]
-set halo [expr { round($::env(SRAM_HALO) * $dbu) }]
 foreach entry $ordered {
   lassign $entry number inst
   set box [$inst getBBox]

@@ -19,8 +19,11 @@ BANKS = 4
 HALO = 10.0
 PIN_HALO = 40.0
 MAX_ASPECT = 1.1
-TREE_AND_REPAIR = 0.18
-TARGET = 0.60
+# growth from the scan netlist to the routed cells, measured on the first
+# routed partition (237,262 um2 over 210,071 um2)
+TREE_AND_REPAIR = 0.13
+# two points over the floor, in case the growth falls short of the measured one
+TARGET = 0.58
 FLOOR = 0.56
 SCAN_TWINS = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -67,36 +70,43 @@ def main():
     synthesized = figures["cell_area_um2"]
     scan = sum(count * (areas[SCAN_TWINS[master]] - areas[master])
                for master, count in flops.items())
-    placed = (synthesized + scan) * (1 + TREE_AND_REPAIR)
+    routed = (synthesized + scan) * (1 + TREE_AND_REPAIR)
     srams = BANKS * sram_width * sram_height
-    core_for_target = srams + placed / TARGET
+    core_for_target = srams + routed / TARGET
 
-    # the bank pair flush with the west edge, one halo between the banks
-    # and one east of them
-    width_floor = 2 * sram_width + HALO + HALO
+    # one column of banks against the west edge, at least one pin halo in
+    # each channel and one halo between the pairs, and a halo east of the
+    # column
+    width_floor = sram_width + HALO
+    height_floor = BANKS * sram_height + 2 * PIN_HALO + HALO
     core_width = up(max(width_floor, math.sqrt(core_for_target * MAX_ASPECT)), SITE)
     die_width = core_width + 2 * MARGIN_X
     height_for_aspect = die_width / MAX_ASPECT - 2 * MARGIN_Y
-    core_height = up(max(core_for_target / core_width, height_for_aspect), ROW)
+    core_height = up(max(height_floor, core_for_target / core_width, height_for_aspect), ROW)
     die_height = core_height + 2 * MARGIN_Y
     free = core_width * core_height - srams
-    utilization = placed / free
-    band = core_height - 2 * (sram_height + PIN_HALO)
+    utilization = routed / free
+    east = core_width - width_floor
+    channel = math.floor((core_height - BANKS * sram_height - HALO) / 2 / ROW + 1e-9) * ROW
+    band = channel - 2 * PIN_HALO
 
     rows = [
         ("Synthesized cell area", f"{synthesized:,.0f} um2"),
         ("Flops", f"{sum(flops.values()):,}"),
         ("Scan flop growth", f"{scan:,.0f} um2"),
         ("Clock tree and repair growth", f"{TREE_AND_REPAIR:.0%}"),
-        ("Expected placed cell area", f"{placed:,.0f} um2"),
+        ("Expected routed cell area", f"{routed:,.0f} um2"),
         ("SRAM area", f"{BANKS} x {sram_width} x {sram_height} = {srams:,.0f} um2"),
         ("Target utilization", f"{TARGET:.0%}"),
         ("Core area for the target", f"{core_for_target:,.0f} um2"),
-        ("Core width floor (bank pair and halos)", f"{width_floor:.2f} um"),
+        ("Core width floor (bank and halo)", f"{width_floor:.2f} um"),
+        ("Core height floor (bank column)", f"{height_floor:.2f} um"),
         ("Core", f"{core_width:.2f} x {core_height:.2f} um"),
         ("Die", f"{die_width:.2f} x {die_height:.2f} um"),
         ("Die aspect ratio", f"{die_width / die_height:.3f}"),
-        ("Logic band between the bank rows", f"{band:.2f} um"),
+        ("Logic east of the bank column", f"{east:.2f} um"),
+        ("Pin channel of each bank pair", f"{channel:.2f} um"),
+        ("Cell band in each channel", f"{band:.2f} um"),
         ("Expected utilization", f"{utilization:.1%}"),
     ]
     label = max(len(name) for name, _ in rows)
@@ -111,7 +121,7 @@ def main():
     print(f"export CORE_AREA = {MARGIN_X:.2f} {MARGIN_Y:.2f} "
           f"{die_width - MARGIN_X:.2f} {die_height - MARGIN_Y:.2f}")
     if utilization < FLOOR:
-        print(f"\nThe bank pair and the aspect limit set the outline, and the "
+        print(f"\nThe bank column and the aspect limit set the outline, and the "
               f"expected utilization is under {FLOOR:.0%}.")
         return 1
     return 0
