@@ -665,3 +665,14 @@ Scan chains
 Four chains of at most 600 flops hold 2,400 flops in a partition, and the
 top's eight chains hold 4,800 of its own. The top's pins carry 24 chains.
 Loading the longest chain takes 600 cycles of 40 ns, which is 24 us.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1576a1e, the last change to ``rtl/``, whose
+reason was a failing gate-level run. The partition outline of
+827.04 x 752.22 um (0.622 mm2) and the die of 2364.48 x 1576.26 um
+(3.727 mm2) are fixed with it. A later RTL change needs a reason from a
+report, a review row or a failing test, and coverage, which continuous
+integration holds at 90% of lines and branches, stands at 100% of both at
+each level.
