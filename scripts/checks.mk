@@ -180,3 +180,5 @@ own-checks-test:
 	CHECK_SIM="$(CHECK_SIM)" python3 tests/xcheck_testmode/run.py $(CHECKS)/tests/xcheck_testmode
 	CHECK_LAYOUT="$(CHECK_LAYOUT)" STD_SLOW_LIB=$(STD_SLOW_LIB) python3 tests/flat_timing/run.py $(CHECKS)/tests/flat_timing
 	python3 tests/ir_split/run.py $(CHECKS)/tests/ir_split
+	CHECK_LAYOUT="$(CHECK_LAYOUT)" UNIT_TIMER="$(UNIT_TIMER)" STD_SLOW_LIB=$(STD_SLOW_LIB) TECH_LEF_KIT=$(TECH_LEF_KIT) \
+	  STD_LEF=$(STD_LEF) python3 tests/unit_views/run.py $(CHECKS)/tests/unit_views

@@ -19,6 +19,13 @@ KIT_LEFS = $(TECH_LEF_KIT) $(STD_LEF) $(SRAM_LEF)
 # its other branch and picks another reference register than sign-off does.
 SDC_WRITER = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# The views of the unit are checked in sign-off's timer, since the layout
+# tool's timer puts an output's reference register at its early arrival.
+UNIT_TIMER = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+UNIT_GROUPS = frag=frag_* pix=pix_* m_axi=m_axi_* scan=scan_*
+# the writer's own error on the routed top is below 5 ps
+UNIT_BOUND = 0.005
+
 # frozen design
 frozen_pipe_DIR = $(pipe_DIR)
 frozen_top_DIR = $(top_DIR)
@@ -124,6 +131,39 @@ $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).$(3).$(4).sdc: $(HANDOFF_WORK)/$(1)/$(
 	cp $(HANDOFF_WORK)/$(1)/$($(2)_NAME).$(3).$(4).sdc $$@
 endef
 
+# Timing model of the unit at one corner, in func, written from the level's
+# hand-off netlist, parasitics and SDC with the partition's views, and
+# timed in a wrapper against the level before it enters the hand-off.
+# $(1) assembly, $(2) corner
+define handoff_unit_lib
+$(1)_unit_$(2)_LIBS = $(kit_libs_$(2)) $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(2).lib
+$(1)_unit_$(2)_INPUTS = $(addprefix $(HANDOFF)/$(1)/loach_tmu/loach_tmu,.v _$(2).spef .func.$(2).sdc) \
+  $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(2).lib $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef
+
+$(HANDOFF_WORK)/$(1)/unit/$(2)/loach_tmu_$(2).lib: $$($(1)_unit_$(2)_INPUTS) $(HANDOFF_WORK)/$(1)/unit/loach_tmu.lef scripts/unit_lib.tcl scripts/handoff.py
+	mkdir -p $$(@D)
+	$$(call layout_run,VIEW_LEFS="$(KIT_LEFS) $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef" VIEW_LIBS="$$($(1)_unit_$(2)_LIBS)" \
+	  VIEW_NETLIST=$(HANDOFF)/$(1)/loach_tmu/loach_tmu.v VIEW_TOP=loach_tmu VIEW_SPEF=$(HANDOFF)/$(1)/loach_tmu/loach_tmu_$(2).spef \
+	  VIEW_SDC_IN=$(HANDOFF)/$(1)/loach_tmu/loach_tmu.func.$(2).sdc VIEW_SDC=$$(@D)/view.sdc \
+	  VIEW_LIBRARY=loach_tmu_$(2) VIEW_LIB=$$(@D)/written.lib,scripts/unit_lib.tcl) > $$(@D)/written.log 2>&1
+	python3 scripts/handoff.py unit-lib --lib $$(@D)/written.lib --lef $(HANDOFF_WORK)/$(1)/unit/loach_tmu.lef \
+	  --cell loach_tmu --drop-arcs rst_n --out $$@
+
+$(HANDOFF_WORK)/$(1)/unit/$(2)/unit_timing.txt: $(HANDOFF_WORK)/$(1)/unit/$(2)/loach_tmu_$(2).lib $$($(1)_unit_$(2)_INPUTS) \
+  $($(1)_top_SIGNOFF)/report.json scripts/unit_timing.py
+	python3 scripts/unit_timing.py --timer "$(UNIT_TIMER)" --top loach_tmu --model $$< \
+	  --model-lef $(HANDOFF_WORK)/$(1)/unit/loach_tmu.lef --tech-lef $(TECH_LEF_KIT) \
+	  --lefs $(STD_LEF) $(SRAM_LEF) $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef --driver-lib $(firstword $(kit_libs_$(2))) \
+	  --libs $$($(1)_unit_$(2)_LIBS) --netlist $(HANDOFF)/$(1)/loach_tmu/loach_tmu.v \
+	  --spef $(HANDOFF)/$(1)/loach_tmu/loach_tmu_$(2).spef --sdc $(HANDOFF)/$(1)/loach_tmu/loach_tmu.func.$(2).sdc \
+	  --report $($(1)_top_SIGNOFF)/report.json --signoff-corner $(signoff_corner_$(2)) --mode func \
+	  --group $(UNIT_GROUPS) --bound $(UNIT_BOUND) --out $$(@D)/timing > $$@.log 2>&1 || { cat $$@.log; exit 1; }
+	cp $$(@D)/timing/unit_timing.txt $$@
+
+$(HANDOFF)/$(1)/loach_tmu/loach_tmu_$(2).lib: $(HANDOFF_WORK)/$(1)/unit/$(2)/unit_timing.txt
+	cp $(HANDOFF_WORK)/$(1)/unit/$(2)/loach_tmu_$(2).lib $$@
+endef
+
 # $(1) assembly
 define handoff_assembly
 $(eval $(call handoff_level,$(1),pipe))
@@ -152,6 +192,29 @@ $(HANDOFF)/$(1)/clock_pins.txt: $$($(1)_CHECKS) $($(1)_top_SIGNOFF)/report.json 
 	  --block-lib $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(corner).lib) \
 	  --signoff-corner $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(signoff_corner_$(corner))) \
 	  --top-report $($(1)_top_SIGNOFF)/report.json --block-report $($(1)_pipe_SIGNOFF)/report.json --out $$@
+
+# the unit's abstract and timing models, each checked against the level
+$(1)_UNIT = $(HANDOFF)/$(1)/loach_tmu
+$(1)_UNIT_WORK = $(HANDOFF_WORK)/$(1)/unit
+$(1)_UNIT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_UNIT)/loach_tmu_$(corner).lib)
+$(1)_FILES += $$($(1)_UNIT)/loach_tmu.lef $$($(1)_UNIT_LIBS) $(HANDOFF)/$(1)/unit_views.txt
+
+$$($(1)_UNIT_WORK)/loach_tmu.lef: $$($(1)_UNIT)/loach_tmu.odb scripts/unit_lef.tcl
+	mkdir -p $$(@D)
+	$$(call layout_run,ODB_FILE=$$< VIEW_LEF=$$@,scripts/unit_lef.tcl) > $$@.log 2>&1
+
+$$($(1)_UNIT_WORK)/lef.check: $$($(1)_UNIT_WORK)/loach_tmu.lef $$($(1)_UNIT)/loach_tmu.def $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef scripts/check_lef.py
+	python3 scripts/check_lef.py --lef $$< --def $$($(1)_UNIT)/loach_tmu.def --macro loach_tmu \
+	  --blocks $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef $(SRAM_LEF) --out $$@.new
+	mv $$@.new $$@
+
+$$($(1)_UNIT)/loach_tmu.lef: $$($(1)_UNIT_WORK)/lef.check
+	cp $$($(1)_UNIT_WORK)/loach_tmu.lef $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_unit_lib,$(1),$(corner))))
+
+$(HANDOFF)/$(1)/unit_views.txt: $$($(1)_UNIT_WORK)/lef.check $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_UNIT_WORK)/$(corner)/unit_timing.txt)
+	cat $$^ > $$@
 
 # flat timing of the assembly, from the own check, which no rule here runs
 $(1)_FILES += $(HANDOFF)/$(1)/flat_timing/flat_timing.txt

@@ -148,6 +148,44 @@ def clock_pins(args):
     print("\n".join(out))
 
 
+# The writer gives the sum of the cells' areas, and times the asynchronous
+# reset as a synchronous input. A hard block takes the area of its outline,
+# and its reset pin keeps only its capacitance.
+def unit_lib(args):
+    text = read(args.lib)
+    size = re.search(rf"^MACRO {re.escape(args.cell)}\s*\n.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", read(args.lef), re.M | re.S)
+    if not size:
+        fail(f"{args.lef} gives no SIZE of {args.cell}")
+    outline = float(size.group(1)) * float(size.group(2))
+    start = text.find(f'cell ("{args.cell}")')
+    if start < 0:
+        fail(f"{args.lib} has no cell {args.cell}")
+    text, count = re.subn(r"(\n\s*area\s*:\s*)[\d.]+;", rf"\g<1>{outline:.3f};", text[start:], count=1)
+    if count != 1:
+        fail(f"{args.lib}: cell {args.cell} has no area")
+    text = read(args.lib)[:start] + text
+    for pin in args.drop_arcs:
+        begin = text.find(f'pin("{pin}")')
+        if begin < 0:
+            fail(f"{args.lib} has no pin {pin}")
+        depth = 0
+        for end in range(text.index("{", begin), len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        body = text[begin:end + 1]
+        kept = re.sub(r"\n\s*timing\(\)\s*\{.*", "\n    }", body, flags=re.S)
+        if kept == body:
+            fail(f"pin {pin} of {args.lib} has no timing arc to drop")
+        text = text[:begin] + kept + text[end + 1:]
+    note = (f"/* area is the outline of {size.group(1)} x {size.group(2)} um; "
+            f"no arcs on {', '.join(args.drop_arcs) or 'no pin'}, which are asynchronous */\n")
+    library = text.find("library (")
+    with open(args.out, "w") as handle:
+        handle.write(text[:library] + note + text[library:])
+    print(f"{args.out}: area {outline:.0f} um2, arcs of {', '.join(args.drop_arcs) or 'no pin'} dropped")
+
+
 def manifest(args):
     paths = []
     for listing in args.lists:
@@ -194,6 +232,14 @@ def main():
     clocks.add_argument("--block-report", required=True)
     clocks.add_argument("--out", required=True)
     clocks.set_defaults(run=clock_pins)
+
+    unit = commands.add_parser("unit-lib", help="a level's timing model as a hard block")
+    unit.add_argument("--lib", required=True)
+    unit.add_argument("--lef", required=True)
+    unit.add_argument("--cell", required=True)
+    unit.add_argument("--drop-arcs", nargs="*", default=[], help="pins whose arcs are left out")
+    unit.add_argument("--out", required=True)
+    unit.set_defaults(run=unit_lib)
 
     listing = commands.add_parser("manifest", help="path, size and sha256 of each listed file")
     listing.add_argument("--root", required=True)
