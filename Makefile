@@ -21,6 +21,7 @@ help:
 	@echo "  cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL gds-LEVEL spef-LEVEL layout-LEVEL"
 	@echo "partition only: outline-pipe abstract-pipe"
 	@echo "signoff: both levels to GDS, then sign-off of each and the own checks"
+	@echo "handoff: the hand-off files of both designs; make -j2 drc-extra: the tops against the extra rules"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
 
@@ -333,6 +334,22 @@ signoff:
 	$(MAKE) -k own-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k own-checks ASSEMBLY=eco || touch $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: a level or a check failed"; exit 1; fi
+
+# The tops' layouts against the kit's extra rules as well, which a release
+# of over 10,000 cells leaves out, after make signoff has signed off both
+# partitions. Each run takes over an hour, so the two run side by side.
+.PHONY: drc-extra drc-extra-frozen drc-extra-eco
+
+DRC_EXTRA = $(BUILD)/signoff/drc_extra
+
+drc-extra: drc-extra-frozen drc-extra-eco
+
+drc-extra-frozen:
+	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu
+
+drc-extra-eco:
+	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_eco \
+	  -D top=$(BUILD)/loach_tmu_eco -D pipe=$(BUILD)/tmu_pipe_eco -D pipe_report=$(BUILD)/signoff/tmu_pipe_eco/report.json
 
 -include scripts/checks.mk
 -include scripts/handoff.mk
