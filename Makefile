@@ -303,7 +303,7 @@ $(top_VIEWS) &: $(pipe_DIR)/$(pipe_VIEW_STAGE).def $(if $(filter final,$(pipe_VI
 # merged GDS, with the partitions' own layout in place
 readme-picture: $(BUILD)/loach_tmu_eco/final.gds flow/common/gds_picture.py
 	mkdir -p doc/images
-	klayout -b -r flow/common/gds_picture.py -rd input=$< -rd layers=$(PLATFORM_DIR)/sg13g2.lyp \
+	klayout -b -r flow/common/gds_picture.py -rd input=$< \
 	  -rd output=doc/images/loach_tmu.png -rd width=1000
 
 # the specification's picture of the routed partition
