@@ -404,6 +404,17 @@ name.
      - the partition's timing view, written in a session of that corner
        alone from the flow's extraction
      - ``abstract-pipe``
+   * - ``loach_tmu/loach_tmu.lef``
+     - the block's abstract for the chip: its outline, every pin as routed,
+       supply pins on TopMetal2 and obstructions on Metal1 to TopMetal2
+     - ``make handoff``, from the routed top's database
+   * - ``loach_tmu/loach_tmu_CORNER.lib``
+     - the block's timing model in ``func``, written in a session of that
+       corner alone
+     - ``make handoff``
+   * - ``unit_views.txt``
+     - the checks of the block's abstract and timing models
+     - ``make handoff``
    * - ``sdc_readback.txt``
      - the read-back of each SDC and the register that its port delays count
        from
@@ -451,13 +462,121 @@ corner, and each equals the constraints that sign-off's timing session
 wrote out but for the unit of the loads. ``make handoff-frozen`` took 50 s
 and wrote 39 files of 329 MB in all. In run R14 ``make handoff`` built both
 halves from a clean checkout after ``make signoff``, 78 files of 654 MB in
-1 min 41 s, and every SDC of both designs read back cleanly.
+1 min 41 s, and every SDC of both designs read back cleanly. Run R15 added
+the block's own views and their checks, 88 files of 663 MB in 152 s.
+
+The block as a hard macro
+-------------------------
+
+A chip places ``loach_tmu`` from its LEF abstract and times it with its
+Liberty model. Both are written by ``make handoff`` for each design and
+checked against the level before they enter the hand-off.
+
+The abstract is written from the routed top's database. It holds the
+outline of 2364.48 x 1576.26 um, the 447 signal, clock and scan pins on the
+layers and at the places that the routed top gives them, and VDD and VSS
+as the 15 TopMetal2 straps of each net given under Power. Every metal from
+Metal1 to TopMetal2 carries an obstruction over the whole outline, since
+the top or a partition uses each of them inside it. A chip router can
+therefore reach the pins at the edges and nothing else. The check reads the
+abstract against the top's DEF and fails on any difference in the outline,
+in the pin names or in a pin shape's layer and place, on the database grid
+of 1 nm, and on a metal used inside the outline without an obstruction.
+
+The timing model is written for the slow, typical and fast corners from
+the hand-off's netlist, parasitics and ``func`` SDC of the top, with the
+partition's timing views in place of the four instances, one corner a
+session. The SDC goes in without its driving cells, which would otherwise
+be counted into every arc. The model carries setup and hold at every input,
+clock to output at every output, the insertion delay of ``clk`` as its
+minimum and maximum clock tree paths, the minimum period and pulse width,
+the capacitance of every pin and, as its area, the outline. Its setup and
+hold arcs include the constraints' derates of 0.95 and 1.05, and its
+clock-to-output arcs are nominal, so the chip's own derates apply to them
+as to any cell.
+
+The model leaves out the following.
+
+* ``shift``. Scan shift is timed by the tester's own constraints, and the
+  model describes function only.
+* The arcs of ``rst_n``. The reset is asserted asynchronously and released
+  through the block's synchronizers, and the block's constraints bound its
+  path to one period with no hold check. The model's writer turns that
+  bound into a setup check of an ordinary input, so the arc is removed and
+  the pin keeps only its capacitance. The chip must give ``rst_n`` the same
+  bound.
+* ``scan_en`` and ``test_mode``, which the constraints hold low in
+  ``func``, have no arcs.
+* The 21 constant outputs (``m_axi_arlen``, ``m_axi_arsize``,
+  ``m_axi_arburst`` and bits 7 to 0 of ``m_axi_araddr``) have no arcs,
+  because no path reaches them.
+
+The check times a wrapper that holds only the model, with the port budgets
+of the *Loach-TMU specification*, section Timing budgets, and compares each
+port group's worst setup and hold slack with the level's own, in the same
+timer as sign-off and on sign-off's netlist and parasitics. The budgets
+count from the mean clock arrival at the top's registers (see Clock at the
+partition pins), which the wrapper adds to its port delays, derated late
+for setup and early for hold as the timer derates the clock. The level's
+own worst output slacks must equal sign-off's. The model is compared twice:
+with the driving cell of the budgets at each input, as sign-off times the
+level, and with each input driven instead by a ramp of the slew that the
+driving cell gives at the level's pin. The writer is held to 5 ps in every
+group with the ramps, and at the outputs in both cases. That is the error
+of the table lookups that the writer leaves. The inputs with the driving
+cell are reported without a bound, because there the model lumps the wire
+behind each pin into the pin's capacitance, which the driving cell sees
+whole, where in the level it sees the wire's resistance too.
+
+In run R15 the abstract of each design equalled the top's DEF, and the
+model's differences from the level were as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference of the model
+     - slow
+     - typical
+     - fast
+     - bound
+   * - largest, with ramps
+     - 4.4 ps
+     - 2.3 ps
+     - 1.4 ps
+     - 5 ps
+   * - largest at the outputs
+     - 4.4 ps
+     - 1.2 ps
+     - 0.8 ps
+     - 5 ps
+   * - ``frag_*`` inputs, setup with the driving cell
+     - -38.2 ps
+     - -33.8 ps
+     - -29.6 ps
+     - none
+   * - ``frag_*`` inputs, hold with the driving cell
+     - +19.8 ps
+     - +18.4 ps
+     - +14.7 ps
+     - none
+
+With the specification's driving cell the model reads up to 38 ps less
+setup and up to 20 ps more hold at the ``frag_*`` inputs than the level,
+whose west pins have the longest wires to their first cells (0.22 pF on
+``frag_valid``), and up to 12 ps more hold at ``scan_in``. The chip should
+keep that much hold margin at these inputs beyond what the model shows.
+The level's own hold slack at the fast corner is 0.195 ns at ``frag_*``
+and 0.117 ns at ``scan_in``.
+
+The changed design gives the same differences to 0.1 ps. Only its scan
+ports' setup slack moves, by up to 2 ps, with the partition's views.
 
 Not checked
 -----------
 
-* The hand-off holds no abstract or timing view of ``loach_tmu`` itself. A
-  chip that places the block as a macro needs both.
+* The block's timing model covers ``func`` only, and its inputs are held to
+  the level only when driven by ramps, as described under The block as a
+  hard macro.
 * The SDCs are judged by their read-back and against the constraints that
   sign-off wrote, and the block is not timed again with them here.
 * The partition registers' mean in Clock at the partition pins is the middle
@@ -469,6 +588,10 @@ Not checked
   no ATPG has been run.
 * Of the supply grids, sign-off checks the connections and the static
   drop. Dynamic drop and current density are not checked.
+* The block's GDS holds no metal fill, and no density rule has been run.
+  The top's DRC with the kit's extra rules is run by ``make drc-extra``,
+  outside ``make signoff``, and checks the partitions only through their
+  own sign-off.
 * The copied files are compared with their sources only by the manifest's
   checksums at the time of copying. The layout tool's databases are not
   opened again.
