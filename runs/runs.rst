@@ -57,6 +57,12 @@ R14    5b49cdb  loach_tmu  release    +0.755  0      +0.062  \-        0      22
 R14    5b49cdb  pipe eco   release    +0.258  0      +0.051  \-        0      241,651     late change, PASS
 R14    5b49cdb  top eco    release    +0.755  0      +0.062  \-        0      220,125     late change, PASS;
                                                                                           CI 311 s
+R15    1ce0e49  tmu_pipe   release    +0.366  0      +0.054  \-        0      236,888     release 1.0.1, PASS
+R15    1ce0e49  loach_tmu  release    +0.755  0      +0.062  \-        0      220,125     release 1.0.1, PASS;
+                                                                                          extra rules clean
+R15    1ce0e49  pipe eco   release    +0.258  0      +0.051  \-        0      241,651     release 1.0.1, PASS
+R15    1ce0e49  top eco    release    +0.755  0      +0.062  \-        0      220,125     release 1.0.1, PASS;
+                                                                                          extra rules clean
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -76,3 +82,4 @@ Records
 * ``r12_rebuild.rst``: the frozen design rebuilt in an empty build folder.
 * ``r13_views_extraction.rst``: partition views from the corrected extraction, top signals below the top metals.
 * ``r14_release.rst``: release 1.0, both designs signed off from a clean checkout.
+* ``r15_release.rst``: release 1.0.1, the block's own views and the tops' extra-rule DRC.
