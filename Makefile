@@ -121,23 +121,25 @@ layout_run = $(1) $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit 
 define level_rules
 $(1)_RTL := $$(call json_list,$$($(1)_DESIGN),files)
 $(1)_INC := $$(call json_list,$$($(1)_DESIGN),inc)
-$(1)_DIR := $(BUILD)/$$($(1)_NAME)
-$(1)_RESULTS := $(BUILD_DIR)/$$($(1)_NAME)/results/ihp-sg13g2/$$($(1)_NAME)/base
+$(1)_WORK ?= $$($(1)_NAME)
+$(1)_FLOWDIR ?= flow/$$($(1)_NAME)
+$(1)_DIR := $(BUILD)/$$($(1)_WORK)
+$(1)_RESULTS := $(BUILD_DIR)/$$($(1)_WORK)/results/ihp-sg13g2/$$($(1)_NAME)/base
 $(1)_LIBS := $(STD_SLOW_LIB) $(SRAM_SLOW_LIB) $$(filter %_slow.lib,$$($(1)_VIEWS))
 $(1)_LEFS := $(TECH_LEF_KIT) $(STD_LEF) $(SRAM_LEF) $$(filter %.lef,$$($(1)_VIEWS))
-$(1)_CONFIG := flow/$$($(1)_NAME)/config.mk
-$(1)_FLOW := $$($(1)_CONFIG) $$(filter-out $$(addprefix flow/$$($(1)_NAME)/,$$(LATE_INPUTS)),$$(wildcard flow/$$($(1)_NAME)/*.tcl flow/$$($(1)_NAME)/*.mk)) $(LAYOUT_INPUTS)
-$(1)_CTS_INPUTS := $$(wildcard flow/$$($(1)_NAME)/cts.mk) flow/common/post_cts.tcl
-$(1)_GRT_INPUTS := $$(wildcard flow/$$($(1)_NAME)/route.mk flow/$$($(1)_NAME)/pre_global_route.tcl) flow/common/fastroute.tcl
-$(1)_ROUTE_INPUTS := $$(wildcard flow/$$($(1)_NAME)/route.mk)
+$(1)_CONFIG := $$($(1)_FLOWDIR)/config.mk
+$(1)_FLOW := $$($(1)_CONFIG) $$(filter-out $$(addprefix $$($(1)_FLOWDIR)/,$$(LATE_INPUTS)),$$(wildcard $$($(1)_FLOWDIR)/*.tcl $$($(1)_FLOWDIR)/*.mk)) $(LAYOUT_INPUTS) $$($(1)_FLOW_EXTRA)
+$(1)_CTS_INPUTS := $$(wildcard $$($(1)_FLOWDIR)/cts.mk) flow/common/post_cts.tcl $$($(1)_CTS_EXTRA)
+$(1)_GRT_INPUTS := $$(wildcard $$($(1)_FLOWDIR)/route.mk $$($(1)_FLOWDIR)/pre_global_route.tcl) flow/common/fastroute.tcl $$($(1)_GRT_EXTRA)
+$(1)_ROUTE_INPUTS := $$(wildcard $$($(1)_FLOWDIR)/route.mk) $$($(1)_ROUTE_EXTRA)
 $(1)_FINAL_INPUTS := flow/common/final.mk
-$(1)_SPEFS := $$(foreach corner,slow typ fast,$(BUILD)/$$($(1)_NAME)/$$($(1)_NAME)_$$(corner).spef)
+$(1)_SPEFS := $$(foreach corner,slow typ fast,$(BUILD)/$$($(1)_WORK)/$$($(1)_NAME)_$$(corner).spef)
 
 # The stock flow runs the layout stages. Synthesis is done here, and its
 # results are handed over as old files that the flow must not remake.
 $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$$($(1)_CONFIG) PROJECT_DIR=$(CURDIR) BUILD_DIR=$(BUILD_DIR) \
-  WORK_HOME=$(BUILD_DIR)/$$($(1)_NAME) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(BUILD_DIR)/$$($(1)_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(LAYOUT_EXE) SDC_FILE=$$(abspath $$($(1)_SDC)) $(LAYOUT_FLOW_ARGS) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
@@ -355,3 +357,4 @@ drc-extra-eco:
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include flow/eco.mk
+-include grade/grade.mk
