@@ -6,6 +6,7 @@
 # estimated from placement, while the final ones do not exist yet.
 # ASSEMBLY=eco checks the assembly after the late change, whose levels are
 # built and signed off under their own names, and writes under checks/eco.
+# ASSEMBLY=grade checks the 150 MHz grade the same way under checks/grade.
 CHECK_STAGE ?= final
 ASSEMBLY ?= frozen
 CHECK_LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -27,6 +28,10 @@ check_pipe_RTL = $(pipe_RTL)
 check_top_RTL = $(top_RTL)
 check_pipe_SIGNOFF = $(SIGNOFF_REPORTS)/tmu_pipe
 check_top_SIGNOFF = $(SIGNOFF_REPORTS)/loach_tmu
+check_pipe_CHAINS = $(pipe_DIR)/reports/ihp-sg13g2/tmu_pipe/base/scan_chains.rpt
+check_top_CHAINS = $(top_DIR)/reports/ihp-sg13g2/loach_tmu/base/scan_chains.rpt
+check_func_SDC = constraints/loach_tmu.func.sdc
+check_shift_SDC = constraints/loach_tmu.shift.sdc
 else ifeq ($(ASSEMBLY),eco)
 CHECKS = $(BUILD)/checks/eco
 check_pipe_DIR = $(BUILD)/tmu_pipe_eco
@@ -47,16 +52,39 @@ check_top_SIGNOFF = $(SIGNOFF_REPORTS)/loach_tmu_eco
 # The late change adds and removes no flop and leaves the top as it was, so
 # the chains are those that the frozen levels stitched. The shift simulation
 # of the changed netlists checks them there.
+check_pipe_CHAINS = $(pipe_DIR)/reports/ihp-sg13g2/tmu_pipe/base/scan_chains.rpt
+check_top_CHAINS = $(top_DIR)/reports/ihp-sg13g2/loach_tmu/base/scan_chains.rpt
+check_func_SDC = constraints/loach_tmu.func.sdc
+check_shift_SDC = constraints/loach_tmu.shift.sdc
+else ifeq ($(ASSEMBLY),grade)
+# grade/grade.mk is read after this file, so the paths are spelled out here
+CHECKS = $(BUILD)/checks/grade
+check_pipe_DIR = $(BUILD)/tmu_pipe_150
+check_top_DIR = $(BUILD)/loach_tmu_150
+check_pipe_RESULTS = $(BUILD_DIR)/tmu_pipe_150/results/ihp-sg13g2/tmu_pipe/base
+check_top_RESULTS = $(BUILD_DIR)/loach_tmu_150/results/ihp-sg13g2/loach_tmu/base
+check_top_LIBS = $(STD_SLOW_LIB) $(SRAM_SLOW_LIB) $(check_pipe_DIR)/tmu_pipe_slow.lib
+check_pipe_SYNTH = $(check_pipe_DIR)/synth/tmu_pipe.v
+check_top_SYNTH = $(check_top_DIR)/synth/loach_tmu.v
+check_pipe_DESIGN = designs/tmu_pipe_150.json
+check_top_DESIGN = designs/loach_tmu_150.json
+check_pipe_RTL = $(call json_list,$(check_pipe_DESIGN),files)
+check_top_RTL = $(call json_list,$(check_top_DESIGN),files)
+check_pipe_SIGNOFF = $(SIGNOFF_REPORTS)/tmu_pipe_150
+check_top_SIGNOFF = $(SIGNOFF_REPORTS)/loach_tmu_150
+# laid out afresh, so the chains are those that the grade's own levels stitched
+check_pipe_CHAINS = $(check_pipe_DIR)/reports/ihp-sg13g2/tmu_pipe/base/scan_chains.rpt
+check_top_CHAINS = $(check_top_DIR)/reports/ihp-sg13g2/loach_tmu/base/scan_chains.rpt
+check_func_SDC = constraints/loach_tmu_150.func.sdc
+check_shift_SDC = constraints/loach_tmu_150.shift.sdc
 else
-$(error ASSEMBLY must be frozen or eco, not $(ASSEMBLY))
+$(error ASSEMBLY must be frozen, eco or grade, not $(ASSEMBLY))
 endif
 CHECK_DIR = $(CHECKS)/$(CHECK_STAGE)
 
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-pipe_CHAINS = $(pipe_DIR)/reports/ihp-sg13g2/tmu_pipe/base/scan_chains.rpt
-top_CHAINS = $(top_DIR)/reports/ihp-sg13g2/loach_tmu/base/scan_chains.rpt
 PIPE_BLOCKS = u_pipe0,u_pipe1,u_pipe2,u_pipe3
 TOP_CONTROLS = frag_ready,pix_valid,m_axi_arvalid,m_axi_rready
 PIPE_CONTROLS = frag_ready,pix_valid,miss_valid
@@ -121,12 +149,12 @@ $(CHECK_DIR)/loach_tmu.spef: $(check_top_RESULTS)/3_place.odb scripts/estimate_s
 
 # scan shift through every chain, the top flat with its partitions
 scan-shift: $(PLACED_NETLISTS)
-	$(call need,$(pipe_CHECK_NETLIST) $(top_CHECK_NETLIST) $(pipe_CHAINS) $(top_CHAINS))
+	$(call need,$(pipe_CHECK_NETLIST) $(top_CHECK_NETLIST) $(check_pipe_CHAINS) $(check_top_CHAINS))
 	python3 scripts/scan_shift.py --simulator "$(CHECK_SIM)" --top tmu_pipe --netlist $(pipe_CHECK_NETLIST) \
-	  --models $(CELL_MODELS) --report tmu_pipe=$(pipe_CHAINS) --period $(SHIFT_PERIOD) --out $(CHECK_DIR)/scan_shift/tmu_pipe
+	  --models $(CELL_MODELS) --report tmu_pipe=$(check_pipe_CHAINS) --period $(SHIFT_PERIOD) --out $(CHECK_DIR)/scan_shift/tmu_pipe
 	python3 scripts/scan_shift.py --simulator "$(CHECK_SIM)" --top loach_tmu \
 	  --netlist $(top_CHECK_NETLIST) $(pipe_CHECK_NETLIST) --models $(CELL_MODELS) \
-	  --report loach_tmu=$(top_CHAINS) tmu_pipe=$(pipe_CHAINS) --blocks $(PIPE_BLOCKS) --block-chains 4 \
+	  --report loach_tmu=$(check_top_CHAINS) tmu_pipe=$(check_pipe_CHAINS) --blocks $(PIPE_BLOCKS) --block-chains 4 \
 	  --period $(SHIFT_PERIOD) --out $(CHECK_DIR)/scan_shift/loach_tmu
 
 # reset from an unknown state, on the RTL, the synthesized and the final netlists
@@ -161,7 +189,7 @@ xcheck-testmode: $(PLACED_NETLISTS)
 flat-timing: $(PLACED_NETLISTS) $(PLACED_SPEFS)
 	python3 scripts/flat_timing.py --layout "$(CHECK_LAYOUT)" --top loach_tmu \
 	  --netlists $(pipe_FLAT_NETLIST) $(top_FLAT_NETLIST) --blocks $(PIPE_BLOCKS) \
-	  --mode func=constraints/loach_tmu.func.sdc --mode shift=constraints/loach_tmu.shift.sdc \
+	  --mode func=$(check_func_SDC) --mode shift=$(check_shift_SDC) \
 	  --corner slow=$(STD_SLOW_LIB),$(SRAM_SLOW_LIB) --corner fast=$(STD_FAST_LIB),$(SRAM_FAST_LIB) \
 	  $(foreach corner,slow fast,--signoff-corner $(corner)=$(call flat_corner,$(corner))) \
 	  --spef slow=$(call top_FLAT_SPEF,slow) --spef fast=$(call top_FLAT_SPEF,fast) \
