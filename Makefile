@@ -20,7 +20,9 @@ help:
 	@echo "  check-LEVEL equiv-LEVEL timing-LEVEL picture-LEVEL"
 	@echo "  cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL gds-LEVEL spef-LEVEL layout-LEVEL"
 	@echo "partition only: outline-pipe abstract-pipe"
-	@echo "signoff: both levels to GDS, then sign-off of each and the own checks"
+	@echo "signoff: the released designs and the 150 MHz grade to GDS, sign-off of each level and the own checks"
+	@echo "  signoff-released, signoff-grade: one of the two halves"
+	@echo "each level of the 150 MHz grade: the targets above with LEVEL = pipe150 or top150"
 	@echo "handoff: the hand-off files of both designs; make -j2 drc-extra: the tops against the extra rules"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
@@ -34,7 +36,7 @@ CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-model ci-bench ci-layout ci-early ci-floorplan model bench bench-sim floorplan-files readme-picture partition-picture
 
-ci: ci-model ci-bench bench ci-layout ci-early ci-floorplan own-checks-test ci-eco
+ci: ci-model ci-bench bench ci-layout ci-early ci-floorplan own-checks-test ci-eco ci-grade
 
 ci-model:
 	python3 model/tmu_model.py --self-test
@@ -313,29 +315,51 @@ partition-picture: $(pipe_DIR)/final.png
 	mkdir -p doc/images
 	cp $< doc/images/tmu_pipe.png
 
-# Whole sign-off from a clean checkout: the partition to GDS, its routed
-# views, the top to GDS, then the late change on the partition's routed
-# database and the top read with its views, one sign-off run a configuration
-# and the own checks on both assemblies. Every part runs even after a
+# Whole sign-off from a clean checkout: the released designs, then the
+# 150 MHz grade. Released: the partition to GDS, its routed views, the top to
+# GDS, then the late change on the partition's routed database and the top
+# read with its views, one sign-off run a configuration and the own checks
+# on both assemblies. The grade: both levels laid out afresh, their sign-off
+# runs and the own checks on its assembly. Every part runs even after a
 # failure, and any failure fails the target. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-.PHONY: signoff
+.PHONY: signoff signoff-released signoff-grade
 
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_CONFIGS = tmu_pipe loach_tmu tmu_pipe_eco loach_tmu_eco
+GRADE_CONFIGS = tmu_pipe_150 loach_tmu_150
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) layout-pipe || touch $(SIGNOFF_FAILED)
-	$(MAKE) abstract-pipe layout-top || touch $(SIGNOFF_FAILED)
-	$(MAKE) eco-copy || touch $(SIGNOFF_FAILED)
-	$(MAKE) eco-synth eco-equiv eco-pipe eco-top || touch $(SIGNOFF_FAILED)
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED); \
-	done
-	$(MAKE) -k own-checks || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k own-checks ASSEMBLY=eco || touch $(SIGNOFF_FAILED)
+	$(MAKE) signoff-released || touch $(SIGNOFF_FAILED)
+	$(MAKE) signoff-grade || touch $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: a level or a check failed"; exit 1; fi
+
+signoff-released:
+	rm -f $(SIGNOFF_FAILED).released
+	$(MAKE) layout-pipe || touch $(SIGNOFF_FAILED).released
+	$(MAKE) abstract-pipe layout-top || touch $(SIGNOFF_FAILED).released
+	$(MAKE) eco-copy || touch $(SIGNOFF_FAILED).released
+	$(MAKE) eco-synth eco-equiv eco-pipe eco-top || touch $(SIGNOFF_FAILED).released
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED).released; \
+	done
+	$(MAKE) -k own-checks || touch $(SIGNOFF_FAILED).released
+	$(MAKE) -k own-checks ASSEMBLY=eco || touch $(SIGNOFF_FAILED).released
+	@if [ -f $(SIGNOFF_FAILED).released ]; then echo "signoff: a released level or check failed"; exit 1; fi
+
+# The grade's top is held to the released changed top's pins and outline, so
+# that top is built first, without its sign-off.
+signoff-grade:
+	rm -f $(SIGNOFF_FAILED).grade
+	$(MAKE) grade-copy layout-pipe150 || touch $(SIGNOFF_FAILED).grade
+	$(MAKE) abstract-pipe150 layout-top150 || touch $(SIGNOFF_FAILED).grade
+	$(MAKE) eco-top || touch $(SIGNOFF_FAILED).grade
+	for config in $(GRADE_CONFIGS); do \
+	  $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED).grade; \
+	done
+	$(MAKE) -k own-checks ASSEMBLY=grade || touch $(SIGNOFF_FAILED).grade
+	@if [ -f $(SIGNOFF_FAILED).grade ]; then echo "signoff: a level or check of the grade failed"; exit 1; fi
 
 # The tops' layouts against the kit's extra rules as well, which a release
 # of over 10,000 cells leaves out, after make signoff has signed off both

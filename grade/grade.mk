@@ -121,3 +121,32 @@ $(top150_DIR)/classes.txt: $(top150_SPEFS) $(top150_VIEWS) grade/class_timing.tc
 	grep '^hold' $(top150_DIR)/classes_fast.tsv > $(top150_DIR)/classes_hold.tsv
 	python3 grade/classes.py $(top150_DIR)/classes_setup.tsv $(top150_DIR)/classes_hold.tsv > $@
 	@cat $@
+
+# continuous integration of the grade: lock, design, bench and mutants at
+# both levels, the partition through global placement with its proof, both
+# levels placed for the early sign-off runs, and the floorplan check
+.PHONY: ci-grade ci-grade-bench ci-grade-layout ci-grade-early ci-grade-floorplan
+
+ci-grade: ci-grade-bench ci-grade-early ci-grade-floorplan grade-cases
+
+ci-grade-bench: grade-copy
+	$(SIGNOFF) signoff/loach_tmu_150.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/loach_tmu_150
+	$(SIGNOFF) signoff/tmu_pipe_150.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmu_pipe_150
+
+ci-grade-layout: check-pipe150 equiv-pipe150 place-pipe150 abstract-pipe150 place-top150 check-top150
+
+ci-grade-early: ci-grade-layout
+	$(SIGNOFF) signoff/tmu_pipe_150.toml --early $(pipe150_DIR)/gpl.def --out $(CI_OUT)/tmu_pipe_150.early
+	$(SIGNOFF) signoff/loach_tmu_150.toml --early $(top150_DIR)/place.def --out $(CI_OUT)/loach_tmu_150.early
+
+ci-grade-floorplan: ci-grade-layout
+	python3 scripts/check_floorplan.py --pipe-config $(pipe150_CONFIG) --top-config $(top150_CONFIG) \
+	  --pipe-def $(pipe150_DIR)/gpl.def --top-def $(top150_DIR)/place.def --pipe-lef $(pipe150_DIR)/tmu_pipe.lef
+
+# design review GR-1: the grade's cases against the changed design's, which
+# may differ only in the latency that they expect, and the check seen to fail
+.PHONY: grade-cases
+
+grade-cases: eco-copy grade-copy
+	python3 scripts/compare_cases.py $(ECO_SRC)/tests/cases $(GRADE_SRC)/tests/cases --summary $(GRADE_DIR)/compare_cases.txt
+	python3 tests/compare_cases/run.py --work $(abspath $(GRADE_DIR))/tests/compare_cases
