@@ -46,15 +46,33 @@ eco_top_SIGNOFF = $(BUILD)/signoff/loach_tmu_eco
 eco_FLAT ?= $(BUILD)/checks/eco/flat_timing.txt
 eco_FLAT_SESSIONS ?= $(BUILD)/checks/eco/final/flat_timing
 
-.PHONY: handoff handoff-frozen handoff-eco
+# 150 MHz grade
+grade_pipe_DIR = $(BUILD)/tmu_pipe_150
+grade_top_DIR = $(BUILD)/loach_tmu_150
+grade_pipe_DB ?= $(BUILD_DIR)/tmu_pipe_150/results/ihp-sg13g2/tmu_pipe/base/6_final.odb
+grade_top_DB ?= $(BUILD_DIR)/loach_tmu_150/results/ihp-sg13g2/loach_tmu/base/6_final.odb
+grade_pipe_SIGNOFF = $(BUILD)/signoff/tmu_pipe_150
+grade_top_SIGNOFF = $(BUILD)/signoff/loach_tmu_150
+grade_FLAT ?= $(BUILD)/checks/grade/flat_timing.txt
+grade_FLAT_SESSIONS ?= $(BUILD)/checks/grade/final/flat_timing
+grade_pipe_CONSTRAINTS = constraints/tmu_pipe_150
+grade_top_CONSTRAINTS = constraints/loach_tmu_150
+# the grade's abstract must equal the released changed top's
+grade_DROPIN = eco
 
-handoff: handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-grade
+
+handoff: handoff-frozen handoff-eco handoff-grade
 
 # Sign-off's outputs and the flat timing report have no rule here, since only
 # a whole sign-off run or the own check makes them, and they are taken only
 # when newer than the layout that they describe.
 # $(1) file, $(2) layout, $(3) what to run
 newer = @test $(1) -nt $(2) || { echo "$(1) is older than $(2): run $(3) again"; exit 1; }
+
+# a level's constraints by mode, constraints/NAME.MODE.sdc unless the
+# assembly names its own: $(1) assembly, $(2) level, $(3) mode
+constraints = $(or $($(1)_$(2)_CONSTRAINTS),constraints/$($(2)_NAME)).$(3).sdc
 
 # $(1) assembly, $(2) level
 define handoff_level
@@ -112,11 +130,11 @@ $(1)_$(2)_$(3)_$(4)_LIBS = $(kit_libs_$(4)) $(if $(filter top,$(2)),$(HANDOFF)/$
 $(1)_$(2)_$(3)_$(4)_INPUTS = $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).v $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME)_$(4).spef \
   $(if $(filter top,$(2)),$(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(4).lib $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef)
 
-$(HANDOFF_WORK)/$(1)/$($(2)_NAME).$(3).$(4).sdc: $$($(1)_$(2)_$(3)_$(4)_INPUTS) constraints/$($(2)_NAME).$(3).sdc scripts/write_sdc.tcl
+$(HANDOFF_WORK)/$(1)/$($(2)_NAME).$(3).$(4).sdc: $$($(1)_$(2)_$(3)_$(4)_INPUTS) $(call constraints,$(1),$(2),$(3)) scripts/write_sdc.tcl
 	mkdir -p $$(@D)
 	SDC_LEFS="$(KIT_LEFS) $(if $(filter top,$(2)),$(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef)" SDC_LIBS="$$($(1)_$(2)_$(3)_$(4)_LIBS)" \
 	SDC_NETLIST=$(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).v SDC_TOP=$($(2)_NAME) \
-	SDC_SPEF=$(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME)_$(4).spef SDC_MODE=$(3) SDC_IN=constraints/$($(2)_NAME).$(3).sdc \
+	SDC_SPEF=$(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME)_$(4).spef SDC_MODE=$(3) SDC_IN=$(call constraints,$(1),$(2),$(3)) \
 	SDC_OUT=$$@ $(SDC_WRITER) scripts/write_sdc.tcl > $$(@:.sdc=.write.log) 2>&1
 
 $(HANDOFF_WORK)/$(1)/$($(2)_NAME).$(3).$(4).check: $(HANDOFF_WORK)/$(1)/$($(2)_NAME).$(3).$(4).sdc scripts/read_sdc.tcl scripts/handoff.py
@@ -164,6 +182,15 @@ $(HANDOFF)/$(1)/loach_tmu/loach_tmu_$(2).lib: $(HANDOFF_WORK)/$(1)/unit/$(2)/uni
 	cp $(HANDOFF_WORK)/$(1)/unit/$(2)/loach_tmu_$(2).lib $$@
 endef
 
+# The abstract of a grade enters the hand-off only if it equals the released
+# one in outline, pins and obstructions, so that a chip can take either.
+# $(1) assembly, $(2) released assembly
+define handoff_dropin
+$(HANDOFF_WORK)/$(1)/unit/dropin.check: $(HANDOFF_WORK)/$(1)/unit/loach_tmu.lef $(HANDOFF)/$(2)/loach_tmu/loach_tmu.lef scripts/check_dropin.py
+	python3 scripts/check_dropin.py --lef $$< --released $(HANDOFF)/$(2)/loach_tmu/loach_tmu.lef --macro loach_tmu --out $$@.new
+	mv $$@.new $$@
+endef
+
 # $(1) assembly
 define handoff_assembly
 $(eval $(call handoff_level,$(1),pipe))
@@ -208,12 +235,14 @@ $$($(1)_UNIT_WORK)/lef.check: $$($(1)_UNIT_WORK)/loach_tmu.lef $$($(1)_UNIT)/loa
 	  --blocks $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef $(SRAM_LEF) --out $$@.new
 	mv $$@.new $$@
 
-$$($(1)_UNIT)/loach_tmu.lef: $$($(1)_UNIT_WORK)/lef.check
+$(if $($(1)_DROPIN),$(eval $(call handoff_dropin,$(1),$($(1)_DROPIN))))
+
+$$($(1)_UNIT)/loach_tmu.lef: $$($(1)_UNIT_WORK)/lef.check $(if $($(1)_DROPIN),$$($(1)_UNIT_WORK)/dropin.check)
 	cp $$($(1)_UNIT_WORK)/loach_tmu.lef $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_unit_lib,$(1),$(corner))))
 
-$(HANDOFF)/$(1)/unit_views.txt: $$($(1)_UNIT_WORK)/lef.check $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_UNIT_WORK)/$(corner)/unit_timing.txt)
+$(HANDOFF)/$(1)/unit_views.txt: $$($(1)_UNIT_WORK)/lef.check $(if $($(1)_DROPIN),$$($(1)_UNIT_WORK)/dropin.check) $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_UNIT_WORK)/$(corner)/unit_timing.txt)
 	cat $$^ > $$@
 
 # flat timing of the assembly, from the own check, which no rule here runs
@@ -242,3 +271,4 @@ endef
 
 $(eval $(call handoff_assembly,frozen))
 $(eval $(call handoff_assembly,eco))
+$(eval $(call handoff_assembly,grade))
