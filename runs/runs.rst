@@ -63,6 +63,11 @@ R15    1ce0e49  loach_tmu  release    +0.755  0      +0.062  \-        0      22
 R15    1ce0e49  pipe eco   release    +0.258  0      +0.051  \-        0      241,651     release 1.0.1, PASS
 R15    1ce0e49  top eco    release    +0.755  0      +0.062  \-        0      220,125     release 1.0.1, PASS;
                                                                                           extra rules clean
+R16    47dccf9  pipe 150   sign-off   +0.124  0      +0.012  \-        0      240,891     150 MHz grade met
+                                                                                          as laid out, no fix;
+                                                                                          no run-table row yet
+R16    47dccf9  top 150    sign-off   +0.485  0      +0.080  \-        0      219,368     drop-in held; flat
+                                                                                          +0.138/+0.012
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -83,3 +88,4 @@ Records
 * ``r13_views_extraction.rst``: partition views from the corrected extraction, top signals below the top metals.
 * ``r14_release.rst``: release 1.0, both designs signed off from a clean checkout.
 * ``r15_release.rst``: release 1.0.1, the block's own views and the tops' extra-rule DRC.
+* ``r16_grade_trial.rst``: the 150 MHz grade laid out afresh, its classes of paths and first sign-off.
