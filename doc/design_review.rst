@@ -177,3 +177,147 @@ near 2^20, six clip levels, scan shift against functional mode, texel and
 tile addressing, the bank parity mapping, the AXI line addresses, the area
 at 56%, the pin and channel track counts, the SRAM read slack, the tag
 stage, the top's share of the IR drop and the scan chain lengths.
+
+150 MHz grade
+-------------
+
+The plan of the 150 MHz grade and its locked limits were reviewed in the
+same way before the grade was laid out, with faults sought against the
+budgets, and the plan and the limits were fixed as the table states. The
+*Loach-TMU specification*, section 150 MHz grade, describes the grade as
+built. The grade changes no pipeline stage, so it needs no further review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - GR-1
+     - A split of the region stage makes an uncontended hit leave at edge
+       k+18. The bench takes the expected latency from the generated cases,
+       so the grade's own patch would have to change the model and the cases
+       that judge the grade. A slip in the model's region stage made in the
+       same patch would then pass, such as a lost half-texel margin that
+       keeps level 0 at s - low = 1023.6 texels.
+     - serious
+     - The bench, its cases and the late change's patches are locked, and
+       the grade's patches change nothing under ``tb/``. The region stage
+       meets 6.666 ns when laid out afresh, so the grade keeps the RTL and
+       the latency of 17 cycles. Its only patch sets the clock of the
+       design description, and no case changes. A grade that changed the
+       latency would change only the model's pipeline depth and the cases
+       generated from it.
+     - ``make grade-cases``. ``scripts/compare_cases.py`` compares the
+       grade's case files with the changed design's record by record and
+       fails on any difference but the expected latencies, and
+       ``tests/compare_cases/run.py`` shows it failing on a case with one
+       texel changed through the model and on 15 other bad inputs. Sign-off's
+       bench and gate-level runs of ``tmu_pipe_150`` and ``loach_tmu_150``
+       on the grade's RTL and on its synthesized and routed netlists.
+     - covered: the cases are equal in all 16 files (14,396 records), the
+       comparison's test gives 18 of 18 inputs as expected, and both run in
+       CI (``ci-grade``); the twelve runs pass on the RTL and, from four
+       start states, on both netlists of both levels, with a latency of 17
+       cycles (run R16)
+
+   * - GR-2
+     - The locked die area alone admits the released top turned on its side
+       (1576.26 x 2364.48 um) or a die of 2400.00 x 1552.92 um, and a
+       partition taller than wide. Nothing locked holds the pins.
+     - serious
+     - The grade's limits hold the width and the height of both outlines to
+       within 0.01 um. The top's pins are held by sign-off's ``[frozen]``
+       table in ``signoff/loach_tmu_150.toml``, which keeps the ports, pins,
+       pin order and outline of the released changed top's routed layout,
+       and by the drop-in check of the unit's abstract against the released
+       one. The partition's pins may move, because only the grade's own top
+       sees them.
+     - Sign-off's goals on ``die_width_um`` and ``die_height_um`` at both
+       levels, and its frozen check of ``loach_tmu_150``.
+       ``scripts/check_dropin.py``, which ``make handoff-grade`` runs before
+       the grade's abstract enters the hand-off, compares outline, origin,
+       pins, directions, uses, port shapes and obstructions with the
+       released abstract. ``tests/dropin/run.py`` shows it failing on a
+       moved pin and on 13 other bad abstracts.
+     - covered: both goals pass at both levels (827.04 x 752.22 um and
+       2364.48 x 1576.26 um) and the frozen check finds no change to ports,
+       pins, pin order or outline (run R16). The abstract of R16's top
+       equals the released one, with 449 pins, 537 shapes and 7
+       obstructions. The drop-in test gives 17 of 17 cases as expected, but
+       neither make nor CI runs it yet.
+
+   * - GR-3
+     - If the power workload ran at 7.299 ns, every current of the grade
+       would read 8.7% low (1 - 6.666 / 7.299), and a partition drop of
+       2.15% would read 1.96% against its share of 2.0%.
+     - minor
+     - Sign-off runs the power workload at the period of the SDC. The
+       grade's design descriptions also give 6.666 ns, so the bench and the
+       gate-level runs use the grade's clock as well. The released top's
+       drop is 0.06% against its share of 1.0%.
+     - Sign-off's power and IR figures of ``tmu_pipe_150`` and
+       ``loach_tmu_150``, whose power check compares the workload's clock
+       with the period of ``func``.
+     - covered: the workload ran ``clk`` at 6.666 ns at both levels (18,070
+       ns against 19,788 ns at 7.299 ns); the unit draws 54.31 mW, 11.66 mW
+       of it in each partition, and the static drops are 0.020% in the
+       partition and 0.070% in the top on VDD, 0.018% and 0.064% on VSS
+       (run R16)
+
+   * - GR-4
+     - The partition's boundary budget, 30% of the period or 2.0 ns inside
+       the partition, is not in the locked limits, so a looser partition
+       constraint would show only in flat timing.
+     - minor
+     - No change. A partition's port budgets follow the implementation and
+       stay in the project's configuration as a share of the period. The
+       grade's partition constraints place 70% of the period outside every
+       signal pin and its sign-off configuration budgets every port the
+       same way, so both scale with the clock. Flat timing with extracted
+       parasitics across both levels is the check.
+     - ``make own-checks ASSEMBLY=grade``, whose flat timing joins the
+       routed netlists and sign-off's parasitics of both levels and times
+       the assembly in ``func`` and ``shift`` at the slow and the fast
+       corner.
+     - covered: setup +0.138 ns and hold +0.012 ns over both modes and both
+       corners, within 0.014 ns of the levels' own sign-off, on the layouts
+       of run R16
+
+   * - GR-5
+     - A pair of banks side by side sets a partition width of 853.28 um
+       (DR-7), which does not fit the locked width of 827.04 um, so the
+       plan's pairs on the north and south edges cannot be the grade's
+       start.
+     - minor
+     - The grade starts from the released floorplan unchanged, with each
+       partition's four banks in one column on its outer edge, the logic
+       between them and the pin edge, and the top's spine between the two
+       columns of partitions.
+     - ``make ci-grade-floorplan``, in which ``scripts/check_floorplan.py``
+       holds the grade's flow settings and placed databases to the
+       outline, the aspect, the bank column with its orientations and
+       keep-outs, the pin sides, the channels and the scan chains, with the
+       width and height goals of GR-2.
+     - covered: every item passes on the placed databases of run R16
+       (partition 827.04 x 752.22 um at 1.099:1, banks 0 to 3 at the west
+       core edge, die 2364.48 x 1576.26 um, channels 49.14 um), in CI
+       (``ci-grade``)
+
+These cases were worked through the grade's plan without finding a fault:
+the period (150.015 MHz, 6.446 ns after the setup uncertainty), the SRAM
+read with the 5% derate, the region test's miss of about 0.37 ns on the
+changed partition's layout, the top's +0.12 ns, the port paths inside the
+unit, the fill bus across the boundary, hold at the fast corner, scan shift
+and the chain lengths, the throughput, the areas at 56%, the cell ceilings
+and the modes and layers of the limits.
+
+The plan expected about 0.7 ns on the SRAM read at 6.666 ns. That figure
+takes the released margin of 1.31 ns, which comes before the test-mode gate
+and the wire, as slack. The released read path kept 0.44 ns at 7.299 ns
+(run R12) and would miss 6.666 ns by about 0.19 ns. Laid out afresh, it
+meets 6.666 ns by 0.124 ns (run R16).

@@ -17,7 +17,8 @@ which fetches their missing lines.
 Ports, formats, the sampling arithmetic, the cache rules and the outcome
 wherever requests meet are specified in the *Loach-TMU interface*. This
 document describes how the unit is built and gives the figures that its
-implementation must meet.
+implementation must meet. The changed design is also built as a second speed
+grade at 150 MHz, which section 150 MHz grade describes.
 
 Targets
 -------
@@ -746,3 +747,242 @@ comparisons and move as many, and may add at most 1,242, which is the
 patched comparison scaled by the 4.6% that layout added to the frozen one,
 with 10% more for the repair of the changed nets. The top adds, removes and
 moves no cell.
+
+150 MHz grade
+-------------
+
+The 150 MHz grade is the changed design of section Late change with ``clk``
+at 6.666 ns. A chip takes either grade in the same place, so the grade's top
+is a drop-in for the released changed top. It has the same outline of
+2364.48 x 1576.26 um and the same pins, with their names, layers, shapes
+and order. The partition keeps its outline of 827.04 x 752.22 um. Its pins
+may move, because only the grade's own top sees them, but they are placed by
+the released partition's pin script. In run R16 every one of its 323 pins
+came out where the released changed partition has it.
+
+The grade has its own sign-off configurations, ``tmu_pipe_150`` and
+``loach_tmu_150``, and each includes the locked limits of its own name.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==============================================
+Item                           Target
+=============================  ==============================================
+functional clock               6.666 ns (150.015 MHz) at the slow corner,
+                               1.08 V and 125 C
+setup uncertainty              0.22 ns
+hold uncertainty               0.05 ns, at every corner, the fast one
+                               included
+on-chip variation              5% early and late, on cells and nets
+scan shift clock               40 ns (25 MHz), as released
+port delays                    2.9, 3.3 and 4.0 ns outside, as released
+hit latency                    at most 18 cycles without contention
+hit throughput                 2 pixels per cycle
+static IR drop                 3% per rail, 2.0% inside a partition and 1.0%
+                               in the top, as released
+utilization, routing layers,   as released
+cell ceilings
+partition outline              827.04 x 752.22 um, width and height each
+                               held to within 0.01 um
+die outline                    2364.48 x 1576.26 um, width and height each
+                               held to within 0.01 um
+top pins                       as the released changed top in ports, pin
+                               layers and shapes and pin order
+partition pins                 placed by the released script, free to move
+=============================  ==============================================
+
+The neighbours' delays are set by their own logic and wires, not by this
+unit's clock, so the port delays stay at the released figures and the unit's
+side of each port path loses the whole difference in period. The limits hold
+each outline by its width and its height, because a bound on the area alone
+would admit the released die turned on its side (*Loach-TMU design review*,
+GR-2).
+
+Against the released changed design only the clock changes. The RTL, the
+hit latency of 17 cycles, the pipeline schedule, the case files, the
+floorplan and the top's pins are the released ones, so the grade is judged
+by the released testbench and its cases unchanged. The budgets that the
+project sets as a share of the period follow the clock.
+
+============================================  ===========  ===========
+Budget                                        at 7.299 ns  at 6.666 ns
+============================================  ===========  ===========
+partition port, inside the partition (30%)    2.19 ns      2.00 ns
+partition port, outside the partition (70%)   5.11 ns      4.67 ns
+bound on a partition's ``rst_n`` (30%)        2.19 ns      2.00 ns
+bound on the top's ``rst_n`` (one period)     7.299 ns     6.666 ns
+top's scan ports in ``func``, outside (25%)   1.82 ns      1.67 ns
+============================================  ===========  ===========
+
+Budgets at 6.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+The period less the setup uncertainty is 6.446 ns, which is 0.633 ns less
+than at 7.299 ns. A path that a released layout met by less than 0.633 ns
+misses the grade on that layout.
+
+The SRAM read runs from the macro's clock pin through its access time to the
+bank output register.
+
+=====================================================  ===========
+Item                                                   ns
+=====================================================  ===========
+period                                                 6.666
+setup uncertainty                                      -0.22
+access at the slow corner, 5.13 ns with 5% OCV         -5.39
+left before the register                               1.06
+setup of the bank output register at the slow corner   about -0.36
+left for the gate, the wire and clock skew             about 0.70
+=====================================================  ===========
+
+The access of 5.13 ns is the kit's slow Liberty at its lightest load and
+clock ramp, and the routed read wire adds to it. The released table's 1.31 ns
+is the margin before the gate and the wire, not the slack. The released
+partition kept 0.44 ns on its read path at 7.299 ns (run R12), so on that
+layout the read would miss 6.666 ns by about 0.19 ns. In the fresh layout of
+run R16 the worst read, from ``A_DOUT[2]`` of bank 1 to
+``u_banks.texel[34]``, spends 5.46 ns in the macro at its load, 0.52 ns in
+the wire, two inverters and the test-mode gate, and 0.36 ns in the
+register's setup. Its register is clocked 0.03 ns before the macro, the
+common part of the two clock branches returns 0.04 ns of pessimism, and
+sign-off gives +0.124 ns.
+
+At 7.299 ns the late change's region comparison was the changed partition's
+worst path with +0.258 ns, and the region enable had +0.366 ns in the frozen
+partition (run R10). On those layouts they would miss 6.666 ns by 0.375 ns
+and 0.267 ns. Those figures come from the late change made by ECO on the
+frozen routed partition, where the new comparison cells had to fit into the
+frozen placement. Synthesis with ideal wires and the grade's
+constraints (``eco/region_timing.tcl``) gives the region stage +1.318 ns
+with the late change's netlist, which is its 1.951 ns at 7.299 ns less
+0.633 ns, and +1.661 ns with the grade's own netlist, synthesized at
+6.666 ns. Laid out afresh, the region test keeps +0.342 ns and the region
+enable +0.324 ns (run R16). The grade therefore needs neither a faster
+comparison nor a split of the region or clamp stage. It keeps the RTL and
+the latency of 17 cycles, and the cycle below the bound stays free.
+
+The released changed top met 7.299 ns with +0.755 ns, so about +0.12 ns was
+expected at 6.666 ns before the top was laid out again. Inside the unit a
+path from or to a top port has the period less the outside delay.
+
+===============  =======  =======  ==================
+Ports            Outside  Inside   Inside, less 0.22
+===============  =======  =======  ==================
+``frag_*``       2.9 ns   3.77 ns  3.55 ns
+``pix_*``        3.3 ns   3.37 ns  3.15 ns
+``m_axi_*``      4.0 ns   2.67 ns  2.45 ns
+===============  =======  =======  ==================
+
+At the partition boundary an input or an output keeps 30% of the period,
+2.00 ns, inside the partition, and the top keeps the other 4.67 ns for its
+register and the spine, as section Timing budgets states for the released
+clock.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Run R16 synthesized the patched copy at commit 47dccf9 at 6.666 ns, laid out
+both levels from the start and ran sign-off on each. Both levels passed
+every check except ``record``, because ``runs/signoff.csv`` has no row for
+them until a run with ``--record`` adds it, and, at the top, ``levels``,
+which reads the partition's verdict. The grade is therefore not yet signed
+off.
+
+==================================  ==========================  ===========
+Figure                              Changed design at 7.299 ns  Grade
+                                    (run R15)                   (run R16)
+==================================  ==========================  ===========
+``tmu_pipe`` synthesized cells      11,932                      11,979
+``tmu_pipe`` routed cells           14,762                      14,738
+``tmu_pipe`` cell area (um2)        241,651                     240,891
+``tmu_pipe`` utilization            58.83%                      58.64%
+``tmu_pipe`` setup, slow (ns)       +0.258                      +0.124
+``tmu_pipe`` hold, fast (ns)        +0.051                      +0.012
+``tmu_pipe`` power (mW)             10.95                       11.66
+``tmu_pipe`` static drop, VDD       0.02%                       0.02%
+``loach_tmu`` synthesized cells     6,405                       6,396
+``loach_tmu`` routed cells          10,338                      10,597
+``loach_tmu`` cell area (um2)       220,125                     219,368
+``loach_tmu`` setup, slow (ns)      +0.755                      +0.485
+``loach_tmu`` hold, fast (ns)       +0.062                      +0.080
+unit power (mW)                     50.84                       54.31
+``loach_tmu`` static drop, VDD      0.06%                       0.07%
+hit latency (cycles)                17                          17
+hit throughput (pixels per cycle)   2.0                         2.0
+==================================  ==========================  ===========
+
+Utilization is the routed cell area over the core less the SRAMs. Power is
+that of the workload at the typical corner, and the workload ran at the
+grade's clock in 18,070 ns against 19,788 ns. The unit's power rises by
+6.8%, less than the 9.5% of the clock, because the workload took 2.5% less
+energy in the new layout. The partition's static drop on VSS is 0.018% and
+the top's 0.064%.
+
+The classes below time each routed level on the flow's extraction with the
+layout tool's timer, setup at the slow corner and hold at the fast one
+(``make classes-pipe150`` and ``make classes-top150``). They collect paths
+under 1.0 ns of slack, and a dash marks a class with none.
+
+==============================================  ========  ========
+Class of path (worst, ns)                       Setup     Hold
+==============================================  ========  ========
+partition: SRAM read                            +0.141    \-
+partition: SRAM inputs                          \-        +0.013
+partition: region test                          +0.342    +0.173
+partition: region enable (the stage's gate)     +0.324    +0.502
+partition: clamp                                +0.651    +0.141
+partition: inputs                               +0.305    +0.096
+partition: outputs                              +0.805    +0.103
+partition: other                                +0.043    +0.107
+top: AXI master                                 +0.455    +0.112
+top: input ports                                +0.456    +0.073
+top: output ports                               \-        +0.180
+top: fill bus                                   \-        +0.125
+top: partition boundary                         \-        +0.218
+top: other                                      +0.961    +0.089
+==============================================  ========  ========
+
+The partition's other worst path runs from a texel register to the bilinear
+row register. The partition's timing view carries it to the top as a
+minimum period of 6.623 ns at the partition's clock pin, which the top's
+sign-off meets by the same 0.043 ns. On sign-off's own extraction the SRAM
+read is the partition's worst path. The top's worst setup path in sign-off
+runs from ``m_axi_arready`` into the clock gate of an AXI skid buffer, and
+its worst hold path from ``m_axi_rdata`` into the north fill register.
+
+On R16's layouts the own checks of the assembly (``make own-checks
+ASSEMBLY=grade``) time it flat on sign-off's netlists and parasitics, with
+setup +0.138 ns and hold +0.012 ns over both modes and both corners. Its
+worst setup and hold lie within 0.014 ns of the levels' own sign-off. The
+static drops of the two levels add to 0.090% on VDD and 0.081% on VSS
+against 3%. The grade's cases equal the
+changed design's in all 16 files, and the unit's abstract equals the
+released changed top's in outline, pins and obstructions (*Loach-TMU design
+review*, GR-1 and GR-2).
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+``make grade-copy`` copies the sources that the late change's copy takes
+into ``build/grade/src`` and applies the late change's patches and then the
+grade's own, ``grade/*.patch`` in name order, in the same way as
+``make eco-copy``. The grade's only patch, ``grade/00-clock.patch``, sets
+the clock of the copy's design description to 6.666 ns, so the copy's RTL,
+model and cases are those of the late change. The grade's design
+descriptions, ``designs/tmu_pipe_150.json`` and
+``designs/loach_tmu_150.json``, name the copy's sources and give 6.666 ns,
+so sign-off's bench, its gate-level runs and the power workload all run at
+the grade's clock.
+
+The levels ``pipe150`` and ``top150`` (``make layout-pipe150``,
+``abstract-pipe150`` and ``layout-top150``) synthesize the copy at 6.666 ns
+and lay it out from the start in ``build/tmu_pipe_150`` and
+``build/loach_tmu_150``. Their flow settings include the released ones and
+change only the constraints and the netlist, and the grade's top reads the
+grade's partition views. The grade's constraints differ from the released
+ones only in the period of ``func``. The top's ``[frozen]`` table holds its
+ports, pins, pin order and outline against the routed layout of the released
+changed top, which must be built before the grade's top is signed off, and
+nothing else, so the grade's cells, placement and wiring are its own. The
+released configurations, their patches and their scripts are unchanged.
