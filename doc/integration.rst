@@ -9,7 +9,8 @@ on the north edge. The block has one clock, ``clk``, and one reset,
 ``rst_n``. Every port is listed in the *Loach-TMU interface*, section Top
 level ports, and the formats and transfer rules are given there. The block
 and its partition are handed off as the files listed under Hand-off, for
-the frozen design and again for the design after the late change.
+the frozen design, for the design after the late change and for its
+150 MHz grade.
 
 Interfaces and timing
 ---------------------
@@ -347,19 +348,175 @@ flat hold, fast             +0.054 ns   +0.051 ns
 partition utilization       57.67%      58.83%
 ==========================  ==========  ==========
 
+The 150 MHz grade
+-----------------
+
+The 150 MHz grade is the design after the late change, synthesized and laid
+out afresh with ``clk`` at 6.666 ns in ``func``. Its RTL, latency,
+throughput, outside delays, scan shift at 25 MHz, supply pins and outline
+are those of the released changed design. It is a drop-in for that design,
+because the two LEF abstracts are equal, so a chip places either grade in
+the same place and wires it the same way. The chip must take the grade's
+own timing model, and allow for its power and for the insertion delay of
+its clock, which differ as given below.
+
+The equal abstract is held by two checks. ``make handoff`` runs the drop-in
+check on the grade's abstract against the changed design's before the
+abstract enters the hand-off. It compares the outline and origin, the pin
+names, the direction and use of each pin, every port shape by layer and
+rectangle on the database grid of 1 nm, and the obstructions, and fails on
+any difference. VDD and VSS are compared like any other pin, since the
+released top's floorplan scripts draw the straps of both grades. Sign-off's
+frozen table of the grade's top starts from the routed DEF of the released
+changed top and keeps its ports, pin shapes, pin order and outline. In run
+R16 both found no difference. The abstracts have the same 449 pins with 537 shapes,
+among them the 15 TopMetal2 straps of each supply net, and the same
+obstructions over the whole outline on Metal1 to TopMetal2. The antenna
+figures of 432 pins differ, since they describe the wires inside, and the
+check does not compare them. A chip's antenna check must therefore read the
+grade's own abstract.
+
+The partition inside the grade keeps the partition outline, but its pins
+may move. Its files in the hand-off belong to the grade's top alone.
+
+==========================================  ===================  ===================
+Figure                                      Released changed     150 MHz grade
+                                            design (run R15)     (run R16)
+==========================================  ===================  ===================
+``clk`` period in ``func``                  7.299 ns (137 MHz)   6.666 ns (150 MHz)
+top setup slack, slow corner                +0.755 ns            +0.485 ns
+top hold slack, fast corner                 +0.062 ns            +0.080 ns
+power on the workload, typical corner       50.84 mW             54.31 mW
+==========================================  ===================  ===================
+
+The power is sign-off's for the whole block with its four partitions, with
+the workload run at each grade's own clock. The static drop on VDD, the sum
+of both levels' shares from ``make ir-split``, is 0.090% in the grade (run
+R16) against 0.082% under Power (run R13), within the same limit of 3%.
+
+The grade's top tree brings the edge to the partition pins about 0.2 ns
+earlier than the released one at the slow corner, and each partition's own
+tree is longer. The mean arrival at the top's registers, from which the
+outside delays count, is 0.128 ns earlier at the slow corner and 0.025 ns at
+the fast one. The table is measured as under Clock at the partition pins.
+The released figures are those of that section (run R13), and the grade's
+come from ``clock_pins.txt`` of its hand-off (run R16).
+
+======  ========  ==================  ==================  ============  ============
+Corner  Design    Arrival at pins     Partition tree      Partition     Top
+                                                          registers,    registers,
+                                                          mean          mean
+======  ========  ==================  ==================  ============  ============
+slow    released  0.801 to 0.934 ns   0.838 to 0.985 ns   1.781 ns      1.879 ns
+slow    grade     0.601 to 0.671 ns   0.946 to 1.108 ns   1.662 ns      1.751 ns
+typ     released  0.498 to 0.600 ns   0.532 to 0.644 ns   1.138 ns      1.194 ns
+typ     grade     0.386 to 0.447 ns   0.586 to 0.702 ns   1.058 ns      1.131 ns
+fast    released  0.322 to 0.406 ns   0.362 to 0.444 ns   0.768 ns      0.803 ns
+fast    grade     0.266 to 0.319 ns   0.377 to 0.474 ns   0.714 ns      0.778 ns
+======  ========  ==================  ==================  ============  ============
+
+In the grade the partition registers' means spread by 12 to 28 ps across
+the four instances, against 50 to 55 ps in the released design. Sign-off
+reads a clock skew of 0.158 ns among the grade's top registers and
+0.103 ns among its partition's, against 0.076 ns and 0.073 ns in run R13.
+The timing model carries the grade's insertion delay in its clock tree
+paths, so a chip that times the block with it sees the earlier clock.
+
+The grade's timing model is written and checked as described under The
+block as a hard macro, and its differences from the level are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference of the model
+     - Design
+     - slow
+     - typical
+     - fast
+     - bound
+   * - largest, with ramps
+     - released (R15)
+     - 4.4 ps
+     - 2.3 ps
+     - 1.4 ps
+     - 5 ps
+   * -
+     - grade (R16)
+     - 4.2 ps
+     - 2.8 ps
+     - 1.5 ps
+     - 5 ps
+   * - largest at the outputs
+     - released (R15)
+     - 4.4 ps
+     - 1.2 ps
+     - 0.8 ps
+     - 5 ps
+   * -
+     - grade (R16)
+     - 1.4 ps
+     - 1.2 ps
+     - 0.9 ps
+     - 5 ps
+   * - ``frag_*`` inputs, setup with the driving cell
+     - released (R15)
+     - -38.2 ps
+     - -33.8 ps
+     - -29.6 ps
+     - none
+   * -
+     - grade (R16)
+     - -30.6 ps
+     - -25.1 ps
+     - -22.1 ps
+     - none
+   * - ``frag_*`` inputs, hold with the driving cell
+     - released (R15)
+     - +19.8 ps
+     - +18.4 ps
+     - +14.7 ps
+     - none
+   * -
+     - grade (R16)
+     - +9.4 ps
+     - +8.3 ps
+     - +6.7 ps
+     - none
+
+In the grade the model reads the most hold beyond the level's at the
+``pix_*`` inputs, up to 16 ps (+16.2, +13.2 and +11.6 ps at the slow,
+typical and fast corners), then at ``frag_*`` up to 9 ps and at
+``scan_in`` up to 7 ps. The chip should keep that much hold margin at these
+inputs beyond what the model shows. The level's own hold slack at the fast
+corner is 0.162 ns at ``frag_*``, 0.336 ns at ``pix_*``, 0.080 ns at
+``m_axi_*`` and 0.137 ns at ``scan_in``.
+
+Flat timing of the grade's routed assembly in run R16 gives +0.138 ns of
+setup in ``func`` at the slow corner and +0.012 ns of hold at the fast
+corner. Both are the partition's own paths, from a bank's texel register
+into the bilinear row register and from a tag address register into an
+SRAM. Paths across the partition boundary keep at least 0.178 ns of hold,
+from a partition's skid register to ``scan_out`` at the fast corner.
+
+In run R16 every check of the grade's sign-off passed at both levels except
+``record``, because ``runs/signoff.csv`` has no row for the grade until a
+run with ``--record`` adds it, and, at the top, ``levels``, which reads the
+partition's verdict. The grade is therefore not yet signed off.
+
 Hand-off
 --------
 
-The block is handed off as the files below, once for the frozen design and
-once for the design after the late change. ``make handoff`` writes them
-under ``build/handoff/``, the frozen design in ``frozen/`` and the changed
-design in ``eco/``, both from run R14, through the targets
-``handoff-frozen`` and ``handoff-eco``. Each target builds a missing view
+The block is handed off as the files below, once for the frozen design,
+once for the design after the late change and once for the 150 MHz grade.
+``make handoff`` writes them under ``build/handoff/``, the frozen design in
+``frozen/`` and the changed design in ``eco/``, both from run R14, and the
+grade in ``grade/`` from run R16, through the targets ``handoff-frozen``,
+``handoff-eco`` and ``handoff-grade``. Each target builds a missing view
 of the layout through the flow's own rules. Sign-off's netlists and
 parasitics and the flat timing report are taken as they stand, because
 only a whole sign-off run or the own checks make them, and the target fails
 if one of them is missing or older than the layout that it describes.
-``MANIFEST.txt`` lists each file of the finished halves with its size in
+``MANIFEST.txt`` lists each file of the finished designs with its size in
 bytes and its SHA-256. None of these files is kept in the repository.
 
 In the table NAME is ``tmu_pipe`` or ``loach_tmu``, MODE is ``func`` or
@@ -407,13 +564,15 @@ name.
    * - ``loach_tmu/loach_tmu.lef``
      - the block's abstract for the chip: its outline, every pin as routed,
        supply pins on TopMetal2 and obstructions on Metal1 to TopMetal2
-     - ``make handoff``, from the routed top's database
+     - ``make handoff``, from the routed top's database, and in the grade
+       only after the drop-in check
    * - ``loach_tmu/loach_tmu_CORNER.lib``
      - the block's timing model in ``func``, written in a session of that
        corner alone
      - ``make handoff``
    * - ``unit_views.txt``
-     - the checks of the block's abstract and timing models
+     - the checks of the block's abstract and timing models, and in the
+       grade the drop-in check
      - ``make handoff``
    * - ``sdc_readback.txt``
      - the read-back of each SDC and the register that its port delays count
@@ -428,8 +587,8 @@ name.
    * - ``flat_timing/MODE.CORNER.log``
      - the report of each flat session, at the slow and fast corners
      - the own flat timing check
-   * - ``MANIFEST.txt``, beside the halves
-     - the path, size and SHA-256 of each file of the finished halves
+   * - ``MANIFEST.txt``, beside the designs' folders
+     - the path, size and SHA-256 of each file of the finished designs
      - ``make handoff``
 
 The netlists and parasitics are sign-off's, because its timing and the flat
@@ -439,8 +598,9 @@ technology LEF's via resistances. The flow's own netlist leaves out the
 antenna diodes that the parasitics name, and the flow's own extraction, from
 which the partition's timing views are written, is not handed off.
 
-The SDCs are the level's constraints, ``constraints/NAME.MODE.sdc``, as
-sign-off's timer reads them. Each is written from a session of one level,
+The SDCs are the level's constraints, ``constraints/NAME.MODE.sdc`` and
+in the grade ``constraints/NAME_150.MODE.sdc``, as sign-off's timer reads
+them. Each is written from a session of one level,
 mode and corner with the hand-off's own netlist, libraries and parasitics,
 propagated clocks and ``SIGNOFF_MODE`` set, so that ``scan_en`` is held as
 in sign-off. The constraints take each port delay from the register nearest
@@ -463,7 +623,11 @@ wrote out but for the unit of the loads. ``make handoff-frozen`` took 50 s
 and wrote 39 files of 329 MB in all. In run R14 ``make handoff`` built both
 halves from a clean checkout after ``make signoff``, 78 files of 654 MB in
 1 min 41 s, and every SDC of both designs read back cleanly. Run R15 added
-the block's own views and their checks, 88 files of 663 MB in 152 s.
+the block's own views and their checks, 88 files of 663 MB in 152 s. In
+run R16 ``make handoff-grade`` wrote the grade's 44 files of 338 MB in 72 s.
+Its 12 SDCs read back cleanly, its abstract passed both its own check and
+the drop-in check, and its timing model was within 5 ps of the level at
+every corner.
 
 The block as a hard macro
 -------------------------
@@ -595,3 +759,12 @@ Not checked
 * The copied files are compared with their sources only by the manifest's
   checksums at the time of copying. The layout tool's databases are not
   opened again.
+* The drop-in check compares the grade's abstract with the released one and
+  not the layouts behind them. Their antenna figures are not compared, and
+  nor are the two grades' GDS, netlists or timing models.
+* The timing model's minimum period of ``clk`` is shorter than the
+  partition view's own (6.135 ns against 6.623 ns at the slow corner in the
+  grade, run R16), so it does not bound the block's clock. Each design is
+  signed off at its own period only.
+* The grade's top has not been run against the kit's extra rules, which
+  ``make drc-extra`` runs on the released tops only.
