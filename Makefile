@@ -19,11 +19,11 @@ help:
 	@echo "  synth-LEVEL floorplan-LEVEL gpl-LEVEL place-LEVEL"
 	@echo "  check-LEVEL equiv-LEVEL timing-LEVEL picture-LEVEL"
 	@echo "  cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL gds-LEVEL spef-LEVEL layout-LEVEL"
-	@echo "partition only: outline-pipe abstract-pipe"
+	@echo "partition only: outline-pipe abstract-pipe abstract-pipe150"
 	@echo "signoff: the released designs and the 150 MHz grade to GDS, sign-off of each level and the own checks"
 	@echo "  signoff-released, signoff-grade: one of the two halves"
 	@echo "each level of the 150 MHz grade: the targets above with LEVEL = pipe150 or top150"
-	@echo "handoff: the hand-off files of both designs; make -j2 drc-extra: the tops against the extra rules"
+	@echo "handoff: the hand-off files of the released designs and the grade; make -j2 drc-extra: the released tops against the extra rules"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
 

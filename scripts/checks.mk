@@ -210,3 +210,4 @@ own-checks-test:
 	python3 tests/ir_split/run.py $(CHECKS)/tests/ir_split
 	CHECK_LAYOUT="$(CHECK_LAYOUT)" UNIT_TIMER="$(UNIT_TIMER)" STD_SLOW_LIB=$(STD_SLOW_LIB) TECH_LEF_KIT=$(TECH_LEF_KIT) \
 	  STD_LEF=$(STD_LEF) python3 tests/unit_views/run.py $(CHECKS)/tests/unit_views
+	python3 tests/dropin/run.py $(CHECKS)/tests/dropin
