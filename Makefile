@@ -23,7 +23,7 @@ help:
 	@echo "signoff: the released designs and the 150 MHz grade to GDS, sign-off of each level and the own checks"
 	@echo "  signoff-released, signoff-grade: one of the two halves"
 	@echo "each level of the 150 MHz grade: the targets above with LEVEL = pipe150 or top150"
-	@echo "handoff: the hand-off files of the released designs and the grade; make -j2 drc-extra: the released tops against the extra rules"
+	@echo "handoff: the hand-off files of the released designs and the grade; make -j3 drc-extra: the three tops against the extra rules"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
 
@@ -362,13 +362,13 @@ signoff-grade:
 	@if [ -f $(SIGNOFF_FAILED).grade ]; then echo "signoff: a level or check of the grade failed"; exit 1; fi
 
 # The tops' layouts against the kit's extra rules as well, which a release
-# of over 10,000 cells leaves out, after make signoff has signed off both
-# partitions. Each run takes over an hour, so the two run side by side.
-.PHONY: drc-extra drc-extra-frozen drc-extra-eco
+# of over 10,000 cells leaves out, after make signoff has signed off the
+# partitions. Each run takes over half an hour, so the three run side by side.
+.PHONY: drc-extra drc-extra-frozen drc-extra-eco drc-extra-grade
 
 DRC_EXTRA = $(BUILD)/signoff/drc_extra
 
-drc-extra: drc-extra-frozen drc-extra-eco
+drc-extra: drc-extra-frozen drc-extra-eco drc-extra-grade
 
 drc-extra-frozen:
 	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu
@@ -376,6 +376,10 @@ drc-extra-frozen:
 drc-extra-eco:
 	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_eco \
 	  -D top=$(BUILD)/loach_tmu_eco -D pipe=$(BUILD)/tmu_pipe_eco -D pipe_report=$(BUILD)/signoff/tmu_pipe_eco/report.json
+
+drc-extra-grade:
+	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_150 \
+	  -D top=$(BUILD)/loach_tmu_150 -D pipe=$(BUILD)/tmu_pipe_150 -D pipe_report=$(BUILD)/signoff/tmu_pipe_150/report.json
 
 -include scripts/checks.mk
 -include scripts/handoff.mk

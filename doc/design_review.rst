@@ -248,8 +248,8 @@ built. The grade changes no pipeline stage, so it needs no further review.
        2364.48 x 1576.26 um) and the frozen check finds no change to ports,
        pins, pin order or outline (run R16). The abstract of R16's top
        equals the released one, with 449 pins, 537 shapes and 7
-       obstructions. The drop-in test gives 17 of 17 cases as expected, but
-       neither make nor CI runs it yet.
+       obstructions. The drop-in test gives 17 of 17 cases as expected, and
+       CI runs it with the own checks' tests (``own-checks-test``).
 
    * - GR-3
      - If the power workload ran at 7.299 ns, every current of the grade
