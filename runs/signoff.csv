@@ -19,6 +19,26 @@ loach_tmu,setup_slack_ns,0.75485
 loach_tmu,synth_cells,6405
 loach_tmu,timed_endpoints,13197
 loach_tmu,wire_length_um,1.41069e+06
+loach_tmu_150,bench_fill_next_hit_cycles,2
+loach_tmu_150,bench_fill_to_pixel_north_cycles,12
+loach_tmu_150,bench_fill_to_pixel_south_cycles,13
+loach_tmu_150,bench_held_fragments,64
+loach_tmu_150,bench_hit_latency_cycles,17
+loach_tmu_150,bench_hit_pixels_per_cycle,2
+loach_tmu_150,bench_throttled_pixels_per_cycle,1.75
+loach_tmu_150,cell_area_um2,219368
+loach_tmu_150,core_area_um2,3.64209e+06
+loach_tmu_150,die_area_um2,3.72704e+06
+loach_tmu_150,excepted_endpoints,1224
+loach_tmu_150,exceptions,8
+loach_tmu_150,hold_slack_ns,0.079546
+loach_tmu_150,max_delays_ns,36.666
+loach_tmu_150,period_ns,6.666
+loach_tmu_150,power_mw,54.3068
+loach_tmu_150,setup_slack_ns,0.484996
+loach_tmu_150,synth_cells,6396
+loach_tmu_150,timed_endpoints,13197
+loach_tmu_150,wire_length_um,1.41575e+06
 loach_tmu_eco,bench_fill_next_hit_cycles,2
 loach_tmu_eco,bench_fill_to_pixel_north_cycles,12
 loach_tmu_eco,bench_fill_to_pixel_south_cycles,13
@@ -59,6 +79,26 @@ tmu_pipe,setup_slack_ns,0.366272
 tmu_pipe,synth_cells,11510
 tmu_pipe,timed_endpoints,8019
 tmu_pipe,wire_length_um,650324
+tmu_pipe_150,bench_fill_next_hit_cycles,2
+tmu_pipe_150,bench_fill_to_pixel_north_cycles,12
+tmu_pipe_150,bench_fill_to_pixel_south_cycles,13
+tmu_pipe_150,bench_held_fragments,64
+tmu_pipe_150,bench_hit_latency_cycles,17
+tmu_pipe_150,bench_hit_pixels_per_cycle,2
+tmu_pipe_150,bench_throttled_pixels_per_cycle,1.75
+tmu_pipe_150,cell_area_um2,240891
+tmu_pipe_150,core_area_um2,608715
+tmu_pipe_150,die_area_um2,622116
+tmu_pipe_150,excepted_endpoints,578
+tmu_pipe_150,exceptions,8
+tmu_pipe_150,hold_slack_ns,0.011844
+tmu_pipe_150,max_delays_ns,13.9998
+tmu_pipe_150,period_ns,6.666
+tmu_pipe_150,power_mw,11.6597
+tmu_pipe_150,setup_slack_ns,0.123784
+tmu_pipe_150,synth_cells,11979
+tmu_pipe_150,timed_endpoints,8019
+tmu_pipe_150,wire_length_um,666275
 tmu_pipe_eco,bench_fill_next_hit_cycles,2
 tmu_pipe_eco,bench_fill_to_pixel_north_cycles,12
 tmu_pipe_eco,bench_fill_to_pixel_south_cycles,13
