@@ -150,3 +150,11 @@ ci-grade-floorplan: ci-grade-layout
 grade-cases: eco-copy grade-copy
 	python3 scripts/compare_cases.py $(ECO_SRC)/tests/cases $(GRADE_SRC)/tests/cases --summary $(GRADE_DIR)/compare_cases.txt
 	python3 tests/compare_cases/run.py --work $(abspath $(GRADE_DIR))/tests/compare_cases
+
+# the grade's routed top, drawn as the README's picture is
+.PHONY: grade-picture
+
+grade-picture: $(top150_DIR)/final.gds flow/common/gds_picture.py
+	mkdir -p doc/images
+	klayout -b -r flow/common/gds_picture.py -rd input=$< \
+	  -rd output=doc/images/loach_tmu_150.png -rd width=1000
