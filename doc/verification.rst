@@ -307,8 +307,8 @@ Known weaknesses
 * The held figure and the fill timings are exact. A change to a buffer
   depth or to a register of the fill path changes them, and the interface
   and the generator's constants must then change together.
-* Four mutants still survive sign-off's draws, which build the design
-  flattened and run only the bench of ``design.json``. None of them can
+* Four mutants still survive the sign-off draws of each design, which build
+  the design flattened and run only the bench of its design description. None of them can
   change a port in any cycle, and only the checks inside the design, which
   that bench must leave out, catch them (section Mutants).
 
@@ -353,6 +353,11 @@ from all-ones initial state and from random state with seeds 3 and 7.
      - ``tmu_pipe_reset_check``: every simulator run and the Verilator
        reset run
      - survives the partition's draw
+   * - ``texel_valid`` never reset
+     - ``tmu_pipe_reset_check``: every simulator run and the Verilator
+       reset run
+     - survives the partition's draw in the changed design and the 150 MHz
+       grade
 
 The four survivors reach no port. The macro enable stays low outside reads
 and fills, so a read enable held high only adds a write-through to the
@@ -360,8 +365,8 @@ macro's output during a fill, and every capture of that output follows a
 read. A partition whose first synchronizer flop keeps its value leaves
 reset one edge early, while the top keeps ``frag_ready`` and
 ``m_axi_rready`` low until every partition is out of reset either way. A
-stale ``access_valid`` or ``color_valid`` sends one near level down the
-back end, which loads only the level lerp's hold register before the first
+stale ``access_valid``, ``texel_valid`` or ``color_valid`` sends one near
+level down the back end, since the far bit beside each is reset, which loads only the level lerp's hold register before the first
 fragment overwrites it, and makes no pixel because ``pixel_valid`` needs a
 far level.
 
@@ -380,3 +385,22 @@ Draw                    Before           After
 
 In the partition's draw one more mutant is proved equivalent in both runs,
 and in the top's one is set aside by sign-off's rule for macro pins.
+
+The changed design and the 150 MHz grade share their RTL, so their draws
+are the same (run R17). The partition's draw there sets aside the
+frozen draw's ``color_valid`` mutant by sign-off's rule for macro pins and
+draws ``texel_valid`` never reset in its place, which survives. The top's
+three survivors are those of the frozen draw. The ``texel_valid`` mutant was
+applied by hand to a copy of the grade's sources and run through
+``tb/run.sh``. In Verilator the reset run fails (``valid bits
+0000000000010000000000000000000 in reset``), and in the simulator all 12
+runs fail at cycle 2 with the bit unknown.
+
+======================  ===============  ===============
+Draw                    Changed          150 MHz grade
+======================  ===============  ===============
+``loach_tmu``, all      28 of 30         28 of 30
+``loach_tmu``, control  19 of 20         19 of 20
+``tmu_pipe``, all       30 of 30         30 of 30
+``tmu_pipe``, control   19 of 20         19 of 20
+======================  ===============  ===============
