@@ -498,10 +498,11 @@ into the bilinear row register and from a tag address register into an
 SRAM. Paths across the partition boundary keep at least 0.178 ns of hold,
 from a partition's skid register to ``scan_out`` at the fast corner.
 
-In run R16 every check of the grade's sign-off passed at both levels except
-``record``, because ``runs/signoff.csv`` has no row for the grade until a
-run with ``--record`` adds it, and, at the top, ``levels``, which reads the
-partition's verdict. The grade is therefore not yet signed off.
+In run R16 every check of the grade's sign-off passed at both levels but
+the run table's row, which the grade did not have yet. Run R17 rebuilt the
+grade from a clean checkout to the same final layouts and gave SIGNOFF PASS
+on ``tmu_pipe_150`` and ``loach_tmu_150``, with ``--release`` as well, and
+the grade's top passed sign-off's DRC with the kit's extra rules.
 
 Hand-off
 --------
@@ -627,7 +628,9 @@ the block's own views and their checks, 88 files of 663 MB in 152 s. In
 run R16 ``make handoff-grade`` wrote the grade's 44 files of 338 MB in 72 s.
 Its 12 SDCs read back cleanly, its abstract passed both its own check and
 the drop-in check, and its timing model was within 5 ps of the level at
-every corner.
+every corner. In run R17 ``make handoff`` built all three designs from a clean
+checkout after ``make signoff``, 132 files of 1,001 MB in 3 min 43 s, with
+the same results.
 
 The block as a hard macro
 -------------------------

@@ -884,14 +884,21 @@ Measured figures
 
 Run R16 synthesized the patched copy at commit 47dccf9 at 6.666 ns, laid out
 both levels from the start and ran sign-off on each. Both levels passed
-every check except ``record``, because ``runs/signoff.csv`` has no row for
-them until a run with ``--record`` adds it, and, at the top, ``levels``,
-which reads the partition's verdict. The grade is therefore not yet signed
-off.
+every check but the run table's row, which the grade did not have yet. Run
+R17 rebuilt both levels from a clean checkout to the same final layouts,
+added the rows with ``--record``, and gave SIGNOFF PASS on
+``tmu_pipe_150`` and ``loach_tmu_150``, with ``--release`` as well.
+
+.. image:: images/loach_tmu_150.png
+   :width: 600
+   :alt: loach_tmu_150 routed, with the four partitions in place
+
+The picture is the grade's routed top, drawn from its merged GDS by
+``make grade-picture`` as the README's picture of the released top is.
 
 ==================================  ==========================  ===========
 Figure                              Changed design at 7.299 ns  Grade
-                                    (run R15)                   (run R16)
+                                    (run R15)                   (R16, R17)
 ==================================  ==========================  ===========
 ``tmu_pipe`` synthesized cells      11,932                      11,979
 ``tmu_pipe`` routed cells           14,762                      14,738

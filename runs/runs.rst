@@ -68,6 +68,13 @@ R16    47dccf9  pipe 150   sign-off   +0.124  0      +0.012  \-        0      24
                                                                                           no run-table row yet
 R16    47dccf9  top 150    sign-off   +0.485  0      +0.080  \-        0      219,368     drop-in held; flat
                                                                                           +0.138/+0.012
+R17    b932cb2  tmu_pipe   release    +0.366  0      +0.054  \-        0      236,888     release 1.1, PASS
+R17    b932cb2  loach_tmu  release    +0.755  0      +0.062  \-        0      220,125     release 1.1, PASS
+R17    b932cb2  pipe eco   release    +0.258  0      +0.051  \-        0      241,651     release 1.1, PASS
+R17    b932cb2  top eco    release    +0.755  0      +0.062  \-        0      220,125     release 1.1, PASS
+R17    b932cb2  pipe 150   release    +0.124  0      +0.012  \-        0      240,891     release 1.1, PASS
+R17    b932cb2  top 150    release    +0.485  0      +0.080  \-        0      219,368     release 1.1, PASS;
+                                                                                          extra rules clean
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -89,3 +96,4 @@ Records
 * ``r14_release.rst``: release 1.0, both designs signed off from a clean checkout.
 * ``r15_release.rst``: release 1.0.1, the block's own views and the tops' extra-rule DRC.
 * ``r16_grade_trial.rst``: the 150 MHz grade laid out afresh, its classes of paths and first sign-off.
+* ``r17_release.rst``: release 1.1, the released designs and the grade from a clean checkout.
