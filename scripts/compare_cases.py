@@ -47,6 +47,7 @@ REGION_FIELDS = {
 
 FORMATS = {40: ("bench", 156, BENCH_KINDS), 20: ("region", 76, REGION_KINDS)}
 SHOWN_PER_FILE = 10
+RULES = ("latency", "alpha-on-error")
 
 
 class CaseError(Exception):
@@ -107,7 +108,7 @@ def field(value, low, width):
     return value >> low & ((1 << width) - 1)
 
 
-def compare_record(family, reference, candidate):
+def compare_record(family, reference, candidate, latency_free=True, skipped=()):
     """(latency differences, other differences) of one pair of records."""
     if reference.kind != candidate.kind:
         return [], [("kind", reference.kind, candidate.kind)]
@@ -119,15 +120,53 @@ def compare_record(family, reference, candidate):
         covered |= ((1 << width) - 1) << low
         old = field(reference.value, low, width)
         new = field(candidate.value, low, width)
-        if old == new:
+        if old == new or name in skipped:
             continue
-        if reference.kind == "MARK" and name in LATENCY_FIELDS and flags >> LATENCY_FIELDS[name] & 1:
+        if (latency_free and reference.kind == "MARK" and name in LATENCY_FIELDS
+                and flags >> LATENCY_FIELDS[name] & 1):
             latency.append((name, new - old))
         else:
             other.append((name, f"{old:x}", f"{new:x}"))
     if (reference.value ^ candidate.value) & ~covered:
         other.append(("unused bits", f"{reference.value & ~covered:x}", f"{candidate.value & ~covered:x}"))
     return latency, other
+
+
+def compare_alpha(reference, candidate):
+    """Faults of one pair of EXPECT records under the alpha rule, and counts of its error lanes."""
+    faults = []
+    counts = collections.Counter()
+    keep = field(reference.value, 66, 2)
+    err = field(reference.value, 64, 2)
+    for lane in range(2):
+        old = field(reference.value, 32 * lane, 32)
+        new = field(candidate.value, 32 * lane, 32)
+
+        # a lane without a fragment is empty on both sides
+        if not keep >> lane & 1:
+            for side, record in (("reference", reference), ("candidate", candidate)):
+                data = field(record.value, 32 * lane, 32)
+                bit = field(record.value, 64 + lane, 1)
+                if data or bit:
+                    faults.append(f"lane {lane} has its keep bit clear but pixel {data:08x} and error bit {bit} "
+                                  f"in the {side}")
+            continue
+
+        if not err >> lane & 1:
+            if old != new:
+                faults.append(f"lane {lane} without the error bit: pixel {old:08x} in the reference, "
+                              f"{new:08x} in the candidate")
+            continue
+
+        counts["error lanes"] += 1
+        counts["non-zero alpha in the reference"] += bool(old >> 24)
+        counts["alpha changed"] += old >> 24 != new >> 24
+        if new >> 24:
+            faults.append(f"lane {lane} with the error bit keeps alpha {new >> 24:02x} in the candidate")
+        if (old ^ new) & 0xFFFFFF:
+            faults.append(f"lane {lane} with the error bit: R, G, B {old & 0xFFFFFF:06x} in the reference, "
+                          f"{new & 0xFFFFFF:06x} in the candidate")
+    return faults, counts
 
 
 def cycles(delta):
@@ -139,18 +178,26 @@ def parse_arguments():
     parser.add_argument("reference", type=pathlib.Path, help="case folder of the changed design")
     parser.add_argument("candidate", type=pathlib.Path, help="case folder to compare with it")
     parser.add_argument("--summary", type=pathlib.Path, help="also write the report here")
+    parser.add_argument("--rule", choices=RULES, default=RULES[0],
+                        help="what may differ: the expected latencies (default), or only the alpha of error "
+                        "pixels, which must be zero")
     return parser.parse_args()
 
 
 def main():
     arguments = parse_arguments()
+    alpha_rule = arguments.rule == "alpha-on-error"
     lines = [f"reference: {arguments.reference}", f"candidate: {arguments.candidate}"]
+    if alpha_rule:
+        lines.append(f"rule: {arguments.rule}")
     faults = []
     differences = 0
     latency = collections.Counter()
     latency_files = collections.defaultdict(set)
     compared_files = 0
     compared_records = 0
+    expect_records = 0
+    lane_counts = collections.defaultdict(collections.Counter)
 
     def finish(status, message):
         lines.append(f"compare_cases: {status} {message}")
@@ -192,12 +239,22 @@ def main():
         if len(reference) != len(candidate):
             found.append(f"{name}: {len(reference)} records in the reference, {len(candidate)} in the candidate")
         for old, new in zip(reference, candidate):
-            shifts, others = compare_record(family, old, new)
+            where = f"line {old.line}" if old.line == new.line else f"lines {old.line} and {new.line}"
+            if alpha_rule:
+                pixels = old.kind == "EXPECT" and new.kind == "EXPECT"
+                skipped = ("pixel lane 0", "pixel lane 1") if pixels else ()
+                shifts, others = compare_record(family, old, new, latency_free=False, skipped=skipped)
+                if pixels:
+                    expect_records += 1
+                    lane_faults, counts = compare_alpha(old, new)
+                    lane_counts[name].update(counts)
+                    found += [f"{name} record {old.index} ({where}), EXPECT {fault}" for fault in lane_faults]
+            else:
+                shifts, others = compare_record(family, old, new)
             for field_name, delta in shifts:
                 latency[(field_name, delta)] += 1
                 latency_files[(field_name, delta)].add(name)
             for field_name, was, now in others:
-                where = f"line {old.line}" if old.line == new.line else f"lines {old.line} and {new.line}"
                 label = field_name if field_name == "kind" else f"{old.kind} {field_name}"
                 found.append(f"{name} record {old.index} ({where}), {label}: "
                              f"{was} in the reference, {now} in the candidate")
@@ -212,6 +269,27 @@ def main():
             faults.append(f"{name}: {len(found) - SHOWN_PER_FILE} more differences not shown")
 
     lines.append(f"compared: {compared_files} files, {compared_records} reference records")
+    if alpha_rule:
+        total = sum(lane_counts.values(), collections.Counter())
+        names = ("error lanes", "non-zero alpha in the reference", "alpha changed")
+        lines.append(f"lanes: {expect_records} expected beats, "
+                     + ", ".join(f"{label} {total[label]}" for label in names))
+        for name, counts in sorted(lane_counts.items()):
+            if counts["error lanes"]:
+                lines.append(f"lanes: {name} " + ", ".join(f"{label} {counts[label]}" for label in names))
+        lines += [f"difference: {fault}" for fault in faults]
+        if faults:
+            plural = "difference" if differences == 1 else "differences"
+            return finish("FAIL", f"{differences} {plural} from the reference with the alpha of error lanes cleared")
+
+        # the rule must have changed something to count as exercised
+        if not total["error lanes"]:
+            return finish("FAIL", "no lane has its error bit set, so the rule is not exercised")
+        if not total["non-zero alpha in the reference"]:
+            return finish("FAIL", "no error lane has a non-zero alpha in the reference, so the rule is not exercised")
+        return finish("PASS", f"the cases differ only in the alpha of {total['alpha changed']} error lanes, "
+                      "now zero")
+
     if latency:
         for (field_name, delta), count in sorted(latency.items()):
             files = ", ".join(sorted(latency_files[(field_name, delta)]))
