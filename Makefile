@@ -386,3 +386,4 @@ drc-extra-grade:
 -include eco/eco.mk
 -include flow/eco.mk
 -include grade/grade.mk
+-include revb/revb.mk

@@ -1,0 +1,2 @@
+source $::env(PROJECT_DIR)/flow/common/spares.tcl
+source $::env(PROJECT_DIR)/flow/common/scan_stitch.tcl
