@@ -60,9 +60,39 @@ grade_top_CONSTRAINTS = constraints/loach_tmu_150
 # the grade's abstract must equal the released changed top's
 grade_DROPIN = eco
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-grade
+# revision B0, with spare cells, at the released constraints
+b0_pipe_DIR = $(BUILD)/tmu_pipe_b0
+b0_top_DIR = $(BUILD)/loach_tmu_b0
+b0_pipe_DB ?= $(BUILD_DIR)/tmu_pipe_b0/results/ihp-sg13g2/tmu_pipe/base/6_final.odb
+b0_top_DB ?= $(BUILD_DIR)/loach_tmu_b0/results/ihp-sg13g2/loach_tmu/base/6_final.odb
+b0_pipe_SIGNOFF = $(BUILD)/signoff/tmu_pipe_b0
+b0_top_SIGNOFF = $(BUILD)/signoff/loach_tmu_b0
+b0_FLAT ?= $(BUILD)/checks/b0/flat_timing.txt
+b0_FLAT_SESSIONS ?= $(BUILD)/checks/b0/final/flat_timing
+b0_DROPIN = eco
+b0_SPARES = yes
 
-handoff: handoff-frozen handoff-eco handoff-grade
+# revision B1, the metal-only change of B0
+b1_pipe_DIR = $(BUILD)/tmu_pipe_b1
+b1_top_DIR = $(BUILD)/loach_tmu_b1
+b1_pipe_DB ?= $(BUILD_DIR)/tmu_pipe_b1/results/ihp-sg13g2/tmu_pipe/base/6_final.odb
+b1_top_DB ?= $(BUILD_DIR)/loach_tmu_b1/results/ihp-sg13g2/loach_tmu/base/6_final.odb
+b1_pipe_SIGNOFF = $(BUILD)/signoff/tmu_pipe_b1
+b1_top_SIGNOFF = $(BUILD)/signoff/loach_tmu_b1
+b1_FLAT ?= $(BUILD)/checks/b1/flat_timing.txt
+b1_FLAT_SESSIONS ?= $(BUILD)/checks/b1/final/flat_timing
+b1_DROPIN = eco
+b1_SPARES = yes
+
+# B1's layers that differ from B0's, from the mask list of revb/masks.mk,
+# which is read after this file, so its paths are spelled out here
+b1_MASKS_BASE = b0
+b1_pipe_MASKS = $(BUILD)/revb/masks_pipe.txt
+b1_top_MASKS = $(BUILD)/revb/masks_top.txt
+
+.PHONY: handoff handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1
+
+handoff: handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1
 
 # Sign-off's outputs and the flat timing report have no rule here, since only
 # a whole sign-off run or the own check makes them, and they are taken only
@@ -111,12 +141,36 @@ $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).pg.v: $($(1)_$(2)_SIGNOFF)/layout/fina
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(1),$(2),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(2),$(mode),$(corner)))))
+$(if $($(1)_SPARES),$(eval $(call handoff_spares,$(1),$(2))))
+$(if $($(1)_$(2)_MASKS),$(eval $(call handoff_masks,$(1),$(2))))
 endef
 
 # $(1) assembly, $(2) level, $(3) corner
 define handoff_spef
 $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME)_$(3).spef: $($(1)_$(2)_SIGNOFF)/parasitics/$(signoff_corner_$(3)).spef $($(1)_$(2)_DIR)/final.def
 	$$(call newer,$$<,$($(1)_$(2)_DIR)/final.def,sign-off of the level)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# spare cells left unused in the level's hand-off DEF
+# $(1) assembly, $(2) level
+define handoff_spares
+$(1)_FILES += $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).spares.txt
+
+$(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).spares.txt: $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).def scripts/spare_list.py
+	python3 scripts/spare_list.py --def $$< --out $$@
+endef
+
+# The mask list reads both GDS files as they stand and has no rule to build
+# them, so it is taken only when newer than both.
+# $(1) assembly, $(2) level
+define handoff_masks
+$(1)_FILES += $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).masks.txt
+
+$(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).masks.txt: $($(1)_$(2)_MASKS) $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).gds
+	$$(call newer,$$<,$($(1)_$(2)_DIR)/final.gds,the mask list)
+	$$(call newer,$$<,$($($(1)_MASKS_BASE)_$(2)_DIR)/final.gds,the mask list)
 	mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -182,8 +236,9 @@ $(HANDOFF)/$(1)/loach_tmu/loach_tmu_$(2).lib: $(HANDOFF_WORK)/$(1)/unit/$(2)/uni
 	cp $(HANDOFF_WORK)/$(1)/unit/$(2)/loach_tmu_$(2).lib $$@
 endef
 
-# The abstract of a grade enters the hand-off only if it equals the released
-# one in outline, pins and obstructions, so that a chip can take either.
+# The abstract of a grade or revision enters the hand-off only if it equals
+# the released one in outline, pins and obstructions, so that a chip can take
+# either.
 # $(1) assembly, $(2) released assembly
 define handoff_dropin
 $(HANDOFF_WORK)/$(1)/unit/dropin.check: $(HANDOFF_WORK)/$(1)/unit/loach_tmu.lef $(HANDOFF)/$(2)/loach_tmu/loach_tmu.lef scripts/check_dropin.py
@@ -272,3 +327,5 @@ endef
 $(eval $(call handoff_assembly,frozen))
 $(eval $(call handoff_assembly,eco))
 $(eval $(call handoff_assembly,grade))
+$(eval $(call handoff_assembly,b0))
+$(eval $(call handoff_assembly,b1))
