@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -15,6 +16,7 @@ sys.path.insert(0, str(ROOT / "flow/loach_tmu"))
 import floorplan  # noqa: E402
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
+PLATFORM_CONFIG = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/config.mk"
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 PIPE_ASPECT_MAX = 1.1
@@ -39,6 +41,20 @@ TOP_PIN_EDGES = [
     ("memory read pins", "m_axi_*", "north", "spine"),
     ("clock, reset and test pins", "*", "south", "spine"),
 ]
+
+# spare clusters: role and master
+SPARE_ROLES = {
+    "inv": "sg13g2_inv_1", "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1", "and2": "sg13g2_and2_1",
+    "mux2": "sg13g2_mux2_1", "xor2": "sg13g2_xor2_1", "a21oi": "sg13g2_a21oi_1", "o21ai": "sg13g2_o21ai_1",
+    "buf": "sg13g2_buf_4", "flop": "sg13g2_sdfrbpq_1", "tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi",
+}
+SPARE_FLOP_WIRED = {"CLK", "SCE", "SCD"}
+SPARE_SHARE = (2.0, 3.0)
+# The half diagonal of a tile is 0.71 pitch. A cluster sits at the middle of
+# its tile's open area rather than of the tile, so 0.75 leaves a few microns.
+SPARE_REACH = 0.75
+SPARE_GRID = 5.0
+NOT_LOGIC = {"SPACER", "WELLTAP", "ANTENNACELL"}
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
@@ -102,6 +118,22 @@ def read_lef_sizes(*paths):
     return masters
 
 
+def read_lef_pins(*paths):
+    """Signal pins of each macro and their directions."""
+    macros = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for found in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            pins = macros.setdefault(found[1], {})
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s", found[2], re.M | re.S):
+                use = re.search(r"USE\s+(\w+)", pin[2])
+                if use and use[1] in ("POWER", "GROUND"):
+                    continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin[2])
+                pins[pin[1]] = direction[1] if direction else "INPUT"
+    return macros
+
+
 def section(text, name):
     found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
     return [part.strip() for part in found[1].split(";") if part.strip().startswith("-")] if found else []
@@ -151,12 +183,21 @@ def read_def(path):
         pins[name] = {"use": use[1] if use else "SIGNAL", "layer": shape[1] if shape else None, "rect": rect}
 
     blockages = []
+    keepouts = []
     for part in section(text, "BLOCKAGES"):
-        if not part.startswith("- PLACEMENT") or re.search(r"\+\s+(SOFT|PARTIAL)", part):
+        if not part.startswith("- PLACEMENT") or re.search(r"\+\s+PARTIAL", part):
             continue
+        soft = re.search(r"\+\s+SOFT", part)
         owner = re.search(r"\+\s+COMPONENT\s+(\S+)", part)
         for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", part):
-            blockages.append((owner[1] if owner else None, tuple(int(value) / unit for value in rect)))
+            keepouts.append(tuple(int(value) / unit for value in rect))
+            if not soft:
+                blockages.append((owner[1] if owner else None, tuple(int(value) / unit for value in rect)))
+
+    rows = []
+    for found in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+        x, y, count, step = map(int, found.groups())
+        rows.append((x / unit, y / unit, (x + count * step) / unit))
 
     straps = []
     for part in section(text, "SPECIALNETS"):
@@ -174,7 +215,8 @@ def read_def(path):
         head = re.split(r"\s\+\s", part, maxsplit=1)[0]
         name = head.split()[1]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "nets": nets, "straps": straps}
+    return {"die": die, "components": components, "pins": pins, "blockages": blockages, "nets": nets, "straps": straps,
+            "keepouts": keepouts, "rows": rows, "unit": unit}
 
 
 def bbox(component, masters):
@@ -243,6 +285,7 @@ def trace_chains(layout, masters, first, count):
         return None
 
     chains = {}
+    on_chains = set()
     for index in range(first, first + count):
         start, end = f"scan_in[{index}]", f"scan_out[{index}]"
         net, flops, chained = net_of.get(("PIN", start)), 0, set()
@@ -254,12 +297,14 @@ def trace_chains(layout, masters, first, count):
             flops += 1
             net = net_of.get((stop, "Q"))
         chains[index] = (flops, stop == "PIN")
+        if stop == "PIN":
+            on_chains |= chained
     total = sum(1 for inst in components if is_scan(inst))
-    return chains, total
+    return chains, total, on_chains
 
 
 def check_chains(report, level, layout, masters, first, count):
-    chains, total = trace_chains(layout, masters, first, count)
+    chains, total, _ = trace_chains(layout, masters, first, count)
     for index, (flops, closed) in chains.items():
         report.row(level, f"scan chain {index}", f"{flops} flops", f"<= {CHAIN_MAX}, ends at scan_out[{index}]",
                    0 < flops <= CHAIN_MAX and closed)
@@ -398,6 +443,220 @@ def check_top_layout(report, layout, settings, masters):
                    bool(points) and len(edge) == len(points))
 
 
+def spare_settings(settings, pitch=None):
+    pitch = settings.get("SPARE_PITCH") or pitch
+    if not pitch:
+        return None
+    halo = settings.get("MACRO_PLACE_HALO") or read_settings(PLATFORM_CONFIG).get("MACRO_PLACE_HALO", "0 0")
+    return {"pitch": float(pitch), "clearance": float(settings.get("SPARE_CLEARANCE", "5")),
+            "open": float(settings.get("SPARE_MIN_OPEN", "0.2")), "clock": settings.get("SPARE_CLOCK", "clk"),
+            "halo": tuple(float(value) for value in halo.split()[:2])}
+
+
+def overlaps(first, second):
+    return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
+
+
+def keepouts(layout, masters, spares):
+    """Placement blockages, and blocks with the halo that global placement keeps around them."""
+    # The clusters are placed while that halo is still a soft blockage. Later
+    # stages drop it from the DEF, so it is rebuilt here from the setting.
+    halo_x, halo_y = spares["halo"]
+    blocks = [bbox(part, masters) for part in layout["components"].values()
+              if part[2] is not None and masters.get(part[0], (0, 0, []))[2][:1] == ["BLOCK"]]
+    return list(layout["keepouts"]) + [(x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y) for x0, y0, x1, y1 in blocks]
+
+
+def open_tiles(layout, closed, core, spares):
+    """Tiles of the pitch with enough open rows for a cluster, sampled on a grid as the flow samples them."""
+    unit = layout["unit"]
+    grid = round(SPARE_GRID * unit)
+    pitch = round(spares["pitch"] * unit)
+    margin = round(spares["clearance"] * unit)
+    core = [round(value * unit) for value in core]
+    closed = [tuple(round(value * unit) for value in rect) for rect in closed]
+    closed = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in closed]
+    height = round(SITE[1] * unit)
+    bottom = min((round(y * unit) for _, y, _ in layout["rows"]), default=0)
+    spans = {}
+    for x0, y, x1 in layout["rows"]:
+        spans.setdefault((round(y * unit) - bottom) // height, []).append((round(x0 * unit), round(x1 * unit)))
+
+    def is_open(x, y):
+        if y < bottom or any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in closed):
+            return False
+        return any(x0 <= x <= x1 for x0, x1 in spans.get((y - bottom) // height, []))
+
+    tiles = set()
+    needed = spares["open"] * (pitch // grid) ** 2
+    for column in range((core[2] - core[0] + pitch - 1) // pitch):
+        for row in range((core[3] - core[1] + pitch - 1) // pitch):
+            x0, y0 = core[0] + column * pitch, core[1] + row * pitch
+            xs = range(x0 + grid // 2, min(x0 + pitch, core[2]), grid)
+            ys = range(y0 + grid // 2, min(y0 + pitch, core[3]), grid)
+            if sum(is_open(x, y) for x in xs for y in ys) >= needed:
+                tiles.add(f"c{column:02d}r{row:02d}")
+    return tiles
+
+
+def trace_driver(layout, lef_pins, net_of, net, port):
+    """Buffers and inverters from a port to a net, as (buffers, inversions, None), or (None, None, why not)."""
+    components = layout["components"]
+    buffers = inversions = 0
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        pins = layout["nets"].get(net, [])
+        if ("PIN", port) in pins:
+            return buffers, inversions, None
+        drivers = [inst for inst, pin in pins if inst in components and lef_pins.get(components[inst][0], {}).get(pin) == "OUTPUT"]
+        if len(drivers) != 1:
+            return None, None, f"{net} has {len(drivers)} drivers"
+        master = components[drivers[0]][0]
+        if not re.match(r"sg13g2_(buf|inv)_", master):
+            return None, None, f"{drivers[0]} ({master}) drives {net}"
+        buffers += 1
+        inversions += master.startswith("sg13g2_inv")
+        net = net_of.get((drivers[0], "A"))
+    return None, None, f"no path back to {port}"
+
+
+def check_spares(report, level, layout, settings, masters, lef_pins, spares, chains):
+    components, nets = layout["components"], layout["nets"]
+    net_of = {pin: net for net, pins in nets.items() for pin in pins}
+    pitch = spares["pitch"]
+
+    # clusters by tile, against the open tiles
+    clusters = {}
+    for name in components:
+        found = re.fullmatch(r"spare_(c\d+r\d+)_([a-z0-9]+)", name)
+        if found:
+            clusters.setdefault(found[1], {})[found[2]] = name
+    closed = keepouts(layout, masters, spares)
+    tiles = open_tiles(layout, closed, core_of(settings["CORE_AREA"]), spares)
+    stray = sorted(set(clusters) ^ tiles)
+    report.row(level, "spare clusters", f"{len(clusters)} in {len(tiles)} tiles", f"one an open tile of {pitch:g} um"
+               + (f", not {', '.join(stray[:3])}" if stray else ""), bool(tiles) and not stray)
+    if not clusters:
+        return
+    faults = {}
+    for tag, cells in sorted(clusters.items()):
+        for role, master in SPARE_ROLES.items():
+            if role not in cells:
+                faults.setdefault(tag, f"{tag} has no {role}")
+            elif components[cells[role]][0] != master:
+                faults.setdefault(tag, f"{cells[role]} is {components[cells[role]][0]}")
+        for role in cells:
+            if role not in SPARE_ROLES:
+                faults.setdefault(tag, f"{tag} has a {role}")
+    report.row(level, "spare cluster contents", f"{len(clusters) - len(faults)} of {len(clusters)} whole",
+               f"{len(SPARE_ROLES)} cells by role and master" + (f", not {next(iter(faults.values()))}" if faults else ""), not faults)
+
+    # share of the cells, fill left out
+    spare_cells = {name for cells in clusters.values() for name in cells.values()}
+    cells = [name for name, part in components.items()
+             if masters.get(part[0], (0, 0, []))[2][:1] == ["CORE"] and "SPACER" not in masters[part[0]][2]]
+    share = 100 * len(spare_cells) / max(len(cells), 1)
+    figure = f"{len(spare_cells)} of {len(cells)}, {share:.2f} %"
+    if level == "partition":
+        report.row(level, "spare share of the cells", figure, f"{SPARE_SHARE[0]:g} to {SPARE_SHARE[1]:g} %",
+                   SPARE_SHARE[0] <= share <= SPARE_SHARE[1])
+    else:
+        report.note(level, "spare share of the cells", figure)
+
+    # reach from every logic cell to the nearest cluster
+    # A cell whose middle lies in a keep-out is reported, not bound: at global
+    # placement it is not yet legal, and at the top the channels lie in the
+    # partitions' halos, where the flow places no cluster.
+    centres = []
+    for cells_of in clusters.values():
+        boxes = [bbox(components[name], masters) for name in cells_of.values() if components[name][2] is not None]
+        if boxes:
+            centres.append((sum(box[0] + box[2] for box in boxes) / 2 / len(boxes), sum(box[1] + box[3] for box in boxes) / 2 / len(boxes)))
+    farthest = {True: (None, 0.0, 0), False: (None, 0.0, 0)}
+    for name, part in components.items():
+        kind = masters.get(part[0], (0, 0, []))[2]
+        if kind[:1] != ["CORE"] or set(kind) & NOT_LOGIC or part[2] is None or name in spare_cells or part[0].startswith("sg13g2_tie"):
+            continue
+        box = bbox(part, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+        kept_out = any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in closed)
+        cell, distance, count = farthest[kept_out]
+        farthest[kept_out] = (name, nearest, count + 1) if nearest > distance else (cell, distance, count + 1)
+    bound = SPARE_REACH * pitch
+    cell, distance, count = farthest[False]
+    report.row(level, "logic cell farthest from a cluster", f"{distance:.1f} um", f"<= {bound:.1f}, {SPARE_REACH:g} pitch"
+               + (f", not {cell}" if distance > bound else ""), count > 0 and distance <= bound)
+    cell, distance, count = farthest[True]
+    if count:
+        report.note(level, "logic cells in keep-outs, farthest", f"{count}, {distance:.1f} um")
+
+    # clear of blocks and halos
+    inside = sorted(name for name in spare_cells if components[name][2] is None
+                    or any(overlaps(bbox(components[name], masters), rect) for rect in closed))
+    report.row(level, "spares in blocks and halos", f"{len(inside)} of {len(spare_cells)}",
+               "none" + (f", not {inside[0]}" if inside else ""), not inside)
+
+    # inputs on the cluster's ties, but for the flop's clock and scan pins
+    faults, inputs = [], 0
+    for tag, cells_of in sorted(clusters.items()):
+        low = net_of.get((cells_of.get("tielo"), "L_LO"))
+        high = net_of.get((cells_of.get("tiehi"), "L_HI"))
+        for role, name in cells_of.items():
+            for pin, direction in lef_pins.get(components[name][0], {}).items():
+                if direction != "INPUT" or (role == "flop" and pin in SPARE_FLOP_WIRED):
+                    continue
+                inputs += 1
+                wanted = high if (role, pin) == ("flop", "RESET_B") else low
+                actual = net_of.get((name, pin))
+                if actual is None:
+                    faults.append(f"{name} {pin} floats")
+                elif actual != wanted:
+                    faults.append(f"{name} {pin} on {actual}")
+    report.row(level, "spare inputs off their ties", f"{len(faults)} of {inputs}", "none" + (f", not {faults[0]}" if faults else ""),
+               inputs > 0 and not faults)
+
+    # flops on chains, clocked by the clock port and enabled by scan_en
+    flops = sorted(cells_of["flop"] for cells_of in clusters.values() if "flop" in cells_of)
+    off = [name for name in flops if name not in chains]
+    report.row(level, "spare flops on scan chains", f"{len(flops) - len(off)} of {len(flops)}", "all" + (f", not {off[0]}" if off else ""),
+               bool(flops) and not off)
+    clock = spares["clock"]
+    tree = any(re.match(r"sg13g2_(buf|inv)_", components.get(inst, ("",))[0]) and pin == "A"
+               for inst, pin in nets.get(net_of.get(("PIN", clock)), []))
+    faults = []
+    for name in flops:
+        buffers, inversions, why = trace_driver(layout, lef_pins, net_of, net_of.get((name, "CLK")), clock)
+        if why:
+            faults.append(f"{name}: {why}")
+        elif inversions % 2 or (buffers == 0) == tree:
+            faults.append(f"{name}: {buffers} buffers, {inversions} inverters from {clock}")
+    wanted = f"sinks of the {clock} tree" if tree else f"on the {clock} net"
+    report.row(level, "spare flop clocks", f"{len(flops) - len(faults)} of {len(flops)}", wanted + (f", not {faults[0]}" if faults else ""),
+               bool(flops) and not faults)
+    faults = []
+    for name in flops:
+        buffers, inversions, why = trace_driver(layout, lef_pins, net_of, net_of.get((name, "SCE")), "scan_en")
+        if why or inversions % 2:
+            faults.append(f"{name}: {why or 'inverted'}")
+    report.row(level, "spare flop scan enables", f"{len(flops) - len(faults)} of {len(flops)}",
+               "from scan_en" + (f", not {faults[0]}" if faults else ""), bool(flops) and not faults)
+
+
+def check_spare_utilization(report, layout, settings, masters):
+    # The specification binds the routed database. A placed one is held to
+    # the same figure, so that a partition short of it is caught before routing.
+    core = core_of(settings["CORE_AREA"])
+    blocks = sum(masters[part[0]][0] * masters[part[0]][1] for part in layout["components"].values()
+                 if masters.get(part[0], (0, 0, []))[2][:1] == ["BLOCK"])
+    cells = sum(masters[part[0]][0] * masters[part[0]][1] for part in layout["components"].values()
+                if masters.get(part[0], (0, 0, []))[2][:1] == ["CORE"] and not set(masters[part[0]][2]) & {"SPACER", "WELLTAP"})
+    utilization = 100 * cells / ((core[2] - core[0]) * (core[3] - core[1]) - blocks)
+    report.row("partition", "utilization with spares", f"{utilization:.1f} %", f">= {ROUTED_UTILIZATION:g}",
+               utilization >= ROUTED_UTILIZATION)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pipe-config", default=ROOT / "flow/tmu_pipe/config.mk")
@@ -405,6 +664,7 @@ def main():
     parser.add_argument("--pipe-def", help="placed partition, such as build/tmu_pipe/gpl.def")
     parser.add_argument("--top-def", help="placed top, such as build/loach_tmu/place.def")
     parser.add_argument("--pipe-lef", default=ROOT / "build/tmu_pipe/tmu_pipe.lef", help="partition abstract, read with --top-def")
+    parser.add_argument("--spare-pitch", type=float, help="check spare clusters of this pitch in um at a level whose config sets none")
     args = parser.parse_args()
 
     report = Report()
@@ -414,14 +674,27 @@ def main():
     check_top_settings(report, top_settings, pipe_settings)
 
     lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", KIT / f"sg13g2_sram/lef/{SRAM}.lef"]
+    pipe_spares = spare_settings(pipe_settings, args.spare_pitch)
+    top_spares = spare_settings(top_settings, args.spare_pitch)
+    lef_pins = read_lef_pins(lefs[0]) if pipe_spares or top_spares else {}
     if args.pipe_def:
-        check_pipe_layout(report, read_def(args.pipe_def), pipe_settings, read_lef_sizes(*lefs))
+        layout, masters = read_def(args.pipe_def), read_lef_sizes(*lefs)
+        check_pipe_layout(report, layout, pipe_settings, masters)
+        if pipe_spares:
+            chains = trace_chains(layout, masters, 0, int(pipe_settings.get("SCAN_CHAINS", "4")))[2]
+            check_spares(report, "partition", layout, pipe_settings, masters, lef_pins, pipe_spares, chains)
+            check_spare_utilization(report, layout, pipe_settings, masters)
     else:
         report.note("partition", "layout", "no DEF given")
     if args.top_def:
         if not Path(args.pipe_lef).exists():
             raise SystemExit(f"check_floorplan: {args.pipe_lef} is missing")
-        check_top_layout(report, read_def(args.top_def), top_settings, read_lef_sizes(*lefs, args.pipe_lef))
+        layout, masters = read_def(args.top_def), read_lef_sizes(*lefs, args.pipe_lef)
+        check_top_layout(report, layout, top_settings, masters)
+        if top_spares:
+            first = int(top_settings.get("SCAN_FIRST_CHAIN", "0"))
+            chains = trace_chains(layout, masters, first, int(top_settings.get("SCAN_CHAINS", "8")))[2]
+            check_spares(report, "top", layout, top_settings, masters, lef_pins, top_spares, chains)
     else:
         report.note("top", "layout", "no DEF given")
 
