@@ -123,8 +123,8 @@ def session(arguments, mode, sdc, corner, libs, spef, block_spef, folder, signof
         "hold": number(r"^worst slack min (\S+)", text, where),
         "setup_tns": number(r"^tns max (\S+)", text, where),
         "hold_tns": number(r"^tns min (\S+)", text, where),
-        "unannotated": int(number(r"^Found (\d+) unannotated drivers", text, where))
-        + int(number(r"^Found (\d+) partially unannotated drivers", text, where)),
+        "unannotated": int(number(r"^FLAT unannotated open \d+ connected (\d+)", text, where)),
+        "open_outputs": int(number(r"^FLAT unannotated open (\d+) connected", text, where)),
         "unknown_pins": unknown_pins(text),
         "references": references,
         "paths": report_paths(text, where),
@@ -246,6 +246,9 @@ def main():
         lines.append(f"{mode:6} {corner:6} {result['setup']:>9.3f} {result['setup_tns']:>10.3f} "
                      f"{result['hold']:>9.3f} {result['hold_tns']:>9.3f} {result['unannotated']:>19} "
                      f"{result['unknown_pins']:>25}")
+    lines += ["", "Drivers without RC count connected outputs only. Outputs left open (spare gates) have no net:",
+              ""]
+    lines += [f"  {mode} {corner}: {result['open_outputs']} open outputs" for (mode, corner), result in results.items()]
 
     lines += ["", "The top's port delays count from its own register nearest the mean clock arrival:", ""]
     for (mode, corner), result in results.items():

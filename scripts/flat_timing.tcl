@@ -118,6 +118,29 @@ report_tns -max -digits 4
 report_tns -min -digits 4
 puts "FLAT annotation"
 report_parasitic_annotation
+
+# An output left open, such as a spare gate's, has no net and so no
+# parasitics. The unannotated drivers are split into open and connected ones,
+# and only connected ones count as missing parasitics.
+with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+set open 0
+set connected {}
+foreach line [split $listing "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+    incr open
+  } else {
+    lappend connected $name
+  }
+}
+puts "FLAT unannotated open $open connected [llength $connected]"
+foreach name [lrange $connected 0 9] {
+  puts "FLAT unannotated pin $name"
+}
 puts "FLAT end"
 
 # worst paths, and those across the partition boundary
