@@ -19,11 +19,12 @@ help:
 	@echo "  synth-LEVEL floorplan-LEVEL gpl-LEVEL place-LEVEL"
 	@echo "  check-LEVEL equiv-LEVEL timing-LEVEL picture-LEVEL"
 	@echo "  cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL gds-LEVEL spef-LEVEL layout-LEVEL"
-	@echo "partition only: outline-pipe abstract-pipe abstract-pipe150"
-	@echo "signoff: the released designs and the 150 MHz grade to GDS, sign-off of each level and the own checks"
-	@echo "  signoff-released, signoff-grade: one of the two halves"
-	@echo "each level of the 150 MHz grade: the targets above with LEVEL = pipe150 or top150"
-	@echo "handoff: the hand-off files of the released designs and the grade; make -j3 drc-extra: the three tops against the extra rules"
+	@echo "partition only: outline-pipe abstract-pipe abstract-pipe150 abstract-pipeb0"
+	@echo "signoff: the released designs, the 150 MHz grade and revision B to GDS, sign-off of each level and the own checks"
+	@echo "  signoff-released, signoff-grade, signoff-revb: one of the three parts"
+	@echo "each level of the 150 MHz grade and of revision B0: the targets above with LEVEL = pipe150, top150, pipeb0 or topb0"
+	@echo "revision B1 on B0's routed databases: revb-synth revb-pipe revb-top mask-list"
+	@echo "handoff: the hand-off files of the released designs, the grade and revision B; make -j3 drc-extra: the three released tops against the extra rules"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
 
@@ -36,7 +37,7 @@ CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-model ci-bench ci-layout ci-early ci-floorplan model bench bench-sim floorplan-files readme-picture partition-picture
 
-ci: ci-model ci-bench bench ci-layout ci-early ci-floorplan own-checks-test ci-eco ci-grade
+ci: ci-model ci-bench bench ci-layout ci-early ci-floorplan own-checks-test ci-eco ci-grade ci-revb
 
 ci-model:
 	python3 model/tmu_model.py --self-test
@@ -315,24 +316,26 @@ partition-picture: $(pipe_DIR)/final.png
 	mkdir -p doc/images
 	cp $< doc/images/tmu_pipe.png
 
-# Whole sign-off from a clean checkout: the released designs, then the
-# 150 MHz grade. Released: the partition to GDS, its routed views, the top to
+# Whole sign-off from a clean checkout: the released designs, the 150 MHz
+# grade, then revision B. Released: the partition to GDS, its routed views, the top to
 # GDS, then the late change on the partition's routed database and the top
 # read with its views, one sign-off run a configuration and the own checks
 # on both assemblies. The grade: both levels laid out afresh, their sign-off
 # runs and the own checks on its assembly. Every part runs even after a
 # failure, and any failure fails the target. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-.PHONY: signoff signoff-released signoff-grade
+.PHONY: signoff signoff-released signoff-grade signoff-revb
 
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_CONFIGS = tmu_pipe loach_tmu tmu_pipe_eco loach_tmu_eco
 GRADE_CONFIGS = tmu_pipe_150 loach_tmu_150
+REVB_CONFIGS = tmu_pipe_b0 loach_tmu_b0 tmu_pipe_b1 loach_tmu_b1
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) signoff-released || touch $(SIGNOFF_FAILED)
 	$(MAKE) signoff-grade || touch $(SIGNOFF_FAILED)
+	$(MAKE) signoff-revb || touch $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: a level or a check failed"; exit 1; fi
 
 signoff-released:
@@ -360,6 +363,24 @@ signoff-grade:
 	done
 	$(MAKE) -k own-checks ASSEMBLY=grade || touch $(SIGNOFF_FAILED).grade
 	@if [ -f $(SIGNOFF_FAILED).grade ]; then echo "signoff: a level or check of the grade failed"; exit 1; fi
+
+# Revision B: B0 laid out afresh at both levels, B1 made on B0's routed
+# databases, one sign-off run a configuration, the own checks on both
+# assemblies and B1's mask list. B0's top is held to the released changed
+# top's pins, so that top is built first, without its sign-off.
+signoff-revb:
+	rm -f $(SIGNOFF_FAILED).revb
+	$(MAKE) eco-copy revb-copy layout-pipeb0 || touch $(SIGNOFF_FAILED).revb
+	$(MAKE) abstract-pipeb0 layout-topb0 || touch $(SIGNOFF_FAILED).revb
+	$(MAKE) eco-top || touch $(SIGNOFF_FAILED).revb
+	$(MAKE) revb-synth revb-pipe revb-top || touch $(SIGNOFF_FAILED).revb
+	for config in $(REVB_CONFIGS); do \
+	  $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED).revb; \
+	done
+	$(MAKE) -k own-checks ASSEMBLY=b0 || touch $(SIGNOFF_FAILED).revb
+	$(MAKE) -k own-checks ASSEMBLY=b1 || touch $(SIGNOFF_FAILED).revb
+	$(MAKE) mask-list || touch $(SIGNOFF_FAILED).revb
+	@if [ -f $(SIGNOFF_FAILED).revb ]; then echo "signoff: a level or check of revision B failed"; exit 1; fi
 
 # The tops' layouts against the kit's extra rules as well, which a release
 # of over 10,000 cells leaves out, after make signoff has signed off the

@@ -9,7 +9,7 @@
 
 REVB_FLOORPLAN_INPUTS = $(pipeb0_DIR)/gpl.def $(topb0_DIR)/place.def $(pipeb0_DIR)/tmu_pipe.lef
 
-ci-revb-floorplan:
+ci-revb-floorplan: ci-revb-layout
 	@for file in $(REVB_FLOORPLAN_INPUTS); do test -e $$file || { echo "$@: FAIL missing input $$file"; exit 1; }; done
 	python3 scripts/check_floorplan.py --pipe-config $(pipeb0_CONFIG) --top-config $(topb0_CONFIG) \
 	  --pipe-def $(pipeb0_DIR)/gpl.def --top-def $(topb0_DIR)/place.def --pipe-lef $(pipeb0_DIR)/tmu_pipe.lef

@@ -134,7 +134,8 @@ pipeb1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(BUILD_DIR)/tmu_pipe_b1 FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(LAYOUT_EXE) SDC_FILE=$(abspath $(pipeb0_SDC)) $(LAYOUT_FLOW_ARGS)
 
-revb-pipe: $(pipeb1_DIR)/final.gds $(pipeb1_SPEFS) $(pipeb1_DIR)/area.rpt $(pipeb1_DIR)/views.checked
+revb-pipe: $(pipeb1_DIR)/final.gds $(pipeb1_SPEFS) $(pipeb1_DIR)/area.rpt $(pipeb1_DIR)/views.checked \
+  $(pipeb1_DIR)/timing.rpt
 
 $(pipeb1_STEP)/routed.def: $(pipeb0_DIR)/final.def flow/tmu_pipe_b1/edit.tcl flow/tmu_pipe_b1/route.tcl
 	rm -rf $(@D)
@@ -249,3 +250,39 @@ $(topb1_DIR)/layout.checked: $(topb1_DIR)/final.def $(topb0_DIR)/final.def
 -include revb/cases.mk
 -include revb/masks.mk
 -include revb/checks.mk
+
+# continuous integration of revision B: lock, design, bench and mutants of
+# B0 and B1 at both levels, B0's partition through global placement with its
+# spares, checks and proof, both B0 levels placed for the early sign-off
+# runs, the floorplan check with the spares, and the bad-input tests of the
+# case comparison and the mask list
+.PHONY: ci-revb ci-revb-bench ci-revb-layout ci-revb-early
+
+ci-revb: ci-revb-bench ci-revb-early ci-revb-floorplan revb-cases mask-list-test ci-revb-spares
+
+# the unused spare list of the hand-off, seen to fail on bad DEFs
+.PHONY: ci-revb-spares
+
+ci-revb-spares:
+	python3 tests/spare_list/run.py $(REVB_DIR)/tests/spare_list
+
+ci-revb-bench: eco-copy revb-copy
+	$(SIGNOFF) signoff/loach_tmu_b0.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/loach_tmu_b0
+	$(SIGNOFF) signoff/tmu_pipe_b0.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmu_pipe_b0
+	$(SIGNOFF) signoff/loach_tmu_b1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/loach_tmu_b1
+	$(SIGNOFF) signoff/tmu_pipe_b1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmu_pipe_b1
+
+ci-revb-layout: check-pipeb0 equiv-pipeb0 place-pipeb0 abstract-pipeb0 place-topb0 check-topb0
+
+ci-revb-early: ci-revb-layout
+	$(SIGNOFF) signoff/tmu_pipe_b0.toml --early $(pipeb0_DIR)/gpl.def --out $(CI_OUT)/tmu_pipe_b0.early
+	$(SIGNOFF) signoff/loach_tmu_b0.toml --early $(topb0_DIR)/place.def --out $(CI_OUT)/loach_tmu_b0.early
+
+# slack through the spare gates of the change, and of the whole partition, on
+# extracted parasitics
+$(pipeb1_DIR)/timing.rpt: $(pipeb1_SPEFS) flow/tmu_pipe_b1/timing.tcl
+	$(call layout_run,ODB_FILE=$(pipeb1_RESULTS)/6_final.odb SDC_FILE=$(pipeb1_RESULTS)/6_final.sdc \
+	  LIBS_SLOW="$(ECO_LIBS_SLOW)" LIBS_FAST="$(ECO_LIBS_FAST)" SPEF_SLOW=$(pipeb1_DIR)/tmu_pipe_slow.spef \
+	  SPEF_FAST=$(pipeb1_DIR)/tmu_pipe_fast.spef SPARES_USED=$(pipeb1_STEP)/spares_used.txt \
+	  TIMING_REPORT=$@,flow/tmu_pipe_b1/timing.tcl) > $(@:.rpt=.log) 2>&1
+	@head -4 $@
