@@ -255,7 +255,7 @@ $(topb1_DIR)/layout.checked: $(topb1_DIR)/final.def $(topb0_DIR)/final.def
 # B0 and B1 at both levels, B0's partition through global placement with its
 # spares, checks and proof, both B0 levels placed for the early sign-off
 # runs, the floorplan check with the spares, and the bad-input tests of the
-# case comparison and the mask list
+# case comparison, the mask list and the spare list
 .PHONY: ci-revb ci-revb-bench ci-revb-layout ci-revb-early
 
 ci-revb: ci-revb-bench ci-revb-early ci-revb-floorplan revb-cases mask-list-test ci-revb-spares
