@@ -124,6 +124,8 @@ REVB_CONTROL = ^u_level_lerp\.err_out
 REVB_BITS = 8
 REVB_KEEP_PINS = SCD
 REVB_AND2_PENALTY = 100
+# Liberty's fanout limit, which the control's new loads must keep
+REVB_MAX_FANOUT = 8
 # new wiring stays below Metal5, so that Metal5 and Via4 change only where a
 # changed net had them in B0
 REVB_BOTTOM_LAYER = Metal2
@@ -142,7 +144,7 @@ $(pipeb1_STEP)/routed.def: $(pipeb0_DIR)/final.def flow/tmu_pipe_b1/edit.tcl flo
 	mkdir -p $(@D)
 	$(call layout_run,$(stage_time) $(pipeb1_DIR)/route.time env ODB_FILE=$(pipeb0_RESULTS)/6_final.odb \
 	  PROJECT_DIR=$(CURDIR) STEP_DIR=$(@D) ECO_SOURCE='$(REVB_SOURCE)' ECO_CONTROL='$(REVB_CONTROL)' \
-	  ECO_BITS=$(REVB_BITS) ECO_KEEP_PINS='$(REVB_KEEP_PINS)' ECO_AND2_PENALTY=$(REVB_AND2_PENALTY) \
+	  ECO_BITS=$(REVB_BITS) ECO_KEEP_PINS='$(REVB_KEEP_PINS)' ECO_AND2_PENALTY=$(REVB_AND2_PENALTY) ECO_MAX_FANOUT=$(REVB_MAX_FANOUT) \
 	  ECO_BOTTOM_LAYER=$(REVB_BOTTOM_LAYER) ECO_TOP_LAYER=$(REVB_TOP_LAYER),flow/tmu_pipe_b1/route.tcl) \
 	  > $(pipeb1_DIR)/route.log 2>&1 || { tail -20 $(pipeb1_DIR)/route.log; exit 1; }
 	grep 'ECO-00' $(pipeb1_DIR)/route.log

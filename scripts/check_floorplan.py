@@ -16,7 +16,6 @@ sys.path.insert(0, str(ROOT / "flow/loach_tmu"))
 import floorplan  # noqa: E402
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
-PLATFORM_CONFIG = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/config.mk"
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 PIPE_ASPECT_MAX = 1.1
@@ -447,10 +446,8 @@ def spare_settings(settings, pitch=None):
     pitch = settings.get("SPARE_PITCH") or pitch
     if not pitch:
         return None
-    halo = settings.get("MACRO_PLACE_HALO") or read_settings(PLATFORM_CONFIG).get("MACRO_PLACE_HALO", "0 0")
     return {"pitch": float(pitch), "clearance": float(settings.get("SPARE_CLEARANCE", "5")),
-            "open": float(settings.get("SPARE_MIN_OPEN", "0.2")), "clock": settings.get("SPARE_CLOCK", "clk"),
-            "halo": tuple(float(value) for value in halo.split()[:2])}
+            "open": float(settings.get("SPARE_MIN_OPEN", "0.2")), "clock": settings.get("SPARE_CLOCK", "clk")}
 
 
 def overlaps(first, second):
@@ -458,13 +455,10 @@ def overlaps(first, second):
 
 
 def keepouts(layout, masters, spares):
-    """Placement blockages, and blocks with the halo that global placement keeps around them."""
-    # The clusters are placed while that halo is still a soft blockage. Later
-    # stages drop it from the DEF, so it is rebuilt here from the setting.
-    halo_x, halo_y = spares["halo"]
+    """Hard placement blockages and the blocks. Soft blockages are open to spares, as the flow takes them."""
     blocks = [bbox(part, masters) for part in layout["components"].values()
               if part[2] is not None and masters.get(part[0], (0, 0, []))[2][:1] == ["BLOCK"]]
-    return list(layout["keepouts"]) + [(x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y) for x0, y0, x1, y1 in blocks]
+    return [rect for _, rect in layout["blockages"]] + blocks
 
 
 def open_tiles(layout, closed, core, spares):

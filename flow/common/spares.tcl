@@ -28,8 +28,10 @@ set roles {
 
 # Hook scripts run inside a procedure, so what the procedures below read
 # is global.
-# closed to spares: every block and every placement blockage (the halos),
-# widened so that a legalized cluster stays out of them
+# Closed to spares: every block and every hard placement blockage (the
+# halos), widened so that a legalized cluster stays out of them. The soft
+# halo that global placement keeps around a partition is open to them, as it
+# is to buffers, or the top's channels would get none.
 set ::spare_clearance [expr { round($::env(SPARE_CLEARANCE) * $dbu) }]
 set ::spare_closed {}
 foreach inst [$block getInsts] {
@@ -39,6 +41,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] } {
+    continue
+  }
   set box [$blockage getBBox]
   lappend ::spare_closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }

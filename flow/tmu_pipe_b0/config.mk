@@ -10,3 +10,8 @@ export SPARE_PITCH = 105
 export SPARE_CLEARANCE = 5
 export SPARE_MIN_OPEN = 0.2
 export SPARE_CLOCK = clk
+
+# B1 is made in metal on this placement and inherits its hold margin. With
+# the released 0.1 ns the SRAM address kept under 1 ps at sign-off, so the
+# repair here aims higher.
+export HOLD_SLACK_MARGIN = 0.15

@@ -94,6 +94,7 @@ proc eco_drive { inst pin net } {
 # counts as ECO_AND2_PENALTY further away than a MUX2.
 set penalty [expr { $::env(ECO_AND2_PENALTY) * $dbu }]
 set ::eco_changed [list $control_net]
+set control_loads {}
 set report {}
 set inverted {}
 foreach source $sources {
@@ -153,14 +154,14 @@ foreach source $sources {
   lappend ::eco_changed $net $gated
   if { $role eq "mux2" } {
     eco_move $gate A0 $net
-    eco_move $gate S $control_net
+    lappend control_loads [list $gate S]
     eco_drive $gate X $gated
   } else {
     if { ![dict exists $inverted $tag] } {
       set inverter [dict get $::eco_clusters $tag inv]
       dict set ::eco_used $tag inv 1
       set control_low [odb::dbNet_create $block "eco_error_n_$tag"]
-      eco_move $inverter A $control_net
+      lappend control_loads [list $inverter A]
       eco_drive $inverter Y $control_low
       lappend ::eco_changed $control_low
       dict set inverted $tag $control_low
@@ -172,6 +173,62 @@ foreach source $sources {
     eco_drive $gate X $gated
   }
   lappend report [list [$gate getName] [[$gate getMaster] getName] [eco_center $gate] $reach [$source getName]]
+}
+
+# The control's new loads hang on it directly while its fanout stays within
+# ECO_MAX_FANOUT, and else behind spare buffers of ECO_MAX_FANOUT loads each,
+# taken from the clusters nearest those loads.
+set fanout 0
+foreach iterm [$control_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    incr fanout
+  }
+}
+if { $fanout + [llength $control_loads] <= $::env(ECO_MAX_FANOUT) } {
+  foreach load $control_loads {
+    eco_move {*}$load $control_net
+  }
+} else {
+  set control_loads [lsort -command { apply { {a b} {
+    expr { [lindex [eco_center [lindex $a 0]] 0] - [lindex [eco_center [lindex $b 0]] 0] } } } } $control_loads]
+  set group_count [expr { ([llength $control_loads] + $::env(ECO_MAX_FANOUT) - 1) / $::env(ECO_MAX_FANOUT) }]
+  set size [expr { ([llength $control_loads] + $group_count - 1) / $group_count }]
+  for { set first 0 } { $first < [llength $control_loads] } { incr first $size } {
+    set group [lrange $control_loads $first [expr { $first + $size - 1 }]]
+    set x 0
+    set y 0
+    foreach load $group {
+      lassign [eco_center [lindex $load 0]] load_x load_y
+      set x [expr { $x + $load_x }]
+      set y [expr { $y + $load_y }]
+    }
+    set middle [list [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]]
+    set buffer {}
+    set best {}
+    dict for {tag roles} $::eco_clusters {
+      if { [eco_free $tag buf] } {
+        set distance [eco_distance $middle [eco_center [dict get $roles buf]]]
+        if { $best eq {} || $distance < $best } {
+          set best $distance
+          set buffer [list $tag [dict get $roles buf]]
+        }
+      }
+    }
+    if { $buffer eq {} } {
+      utl::error ECO 36 "no free spare buffer for the control's loads"
+    }
+    lassign $buffer tag inst
+    dict set ::eco_used $tag buf 1
+    set branch [odb::dbNet_create $block "eco_error_$tag"]
+    eco_move $inst A $control_net
+    eco_drive $inst X $branch
+    lappend ::eco_changed $branch
+    foreach load $group {
+      eco_move {*}$load $branch
+    }
+    lappend report [list [$inst getName] [[$inst getMaster] getName] [eco_center $inst] \
+      [eco_distance [eco_center $control] [eco_center $inst]] [$control getName]]
+  }
 }
 
 # changed nets, once each
