@@ -18,7 +18,9 @@ Ports, formats, the sampling arithmetic, the cache rules and the outcome
 wherever requests meet are specified in the *Loach-TMU interface*. This
 document describes how the unit is built and gives the figures that its
 implementation must meet. The changed design is also built as a second speed
-grade at 150 MHz, which section 150 MHz grade describes.
+grade at 150 MHz, which section 150 MHz grade describes. Revisions B0 and
+B1 of the changed design add spare cells and a change made in metal alone,
+as section Revision B describes.
 
 Targets
 -------
@@ -993,3 +995,386 @@ ports, pins, pin order and outline against the routed layout of the released
 changed top, which must be built before the grade's top is signed off, and
 nothing else, so the grade's cells, placement and wiring are its own. The
 released configurations, their patches and their scripts are unchanged.
+
+Revision B: spare cells and a metal-only change
+-----------------------------------------------
+
+Revision B0 is the changed design of section Late change at 137 MHz, laid
+out afresh at both levels with clusters of spare cells. Like the 150 MHz
+grade, its top is a drop-in for the released changed top. Revision B1 is B0
+with one functional change made only in the metal and via layers, from B0's
+spare cells. In B1 a pixel whose error bit is set leaves the unit with its
+alpha (bits 31:24) at zero. Its R, G and B and its error bit are unchanged,
+and a lane whose keep bit is clear stays all zero with a zero error bit.
+
+Each revision has sign-off configurations at both levels, ``tmu_pipe_b0``,
+``loach_tmu_b0``, ``tmu_pipe_b1`` and ``loach_tmu_b1``, and each includes
+the locked limits of its own name.
+
+Targets of B0 and B1
+~~~~~~~~~~~~~~~~~~~~
+
+=========================  ================================  ================================
+Item                       Revision B0                       Revision B1
+=========================  ================================  ================================
+functional clock           7.299 ns (137 MHz) at the slow    as B0
+                           corner, as released
+uncertainty and variation  0.22 ns setup, 0.05 ns hold at    as B0
+                           every corner, 5% OCV
+scan shift clock           40 ns (25 MHz)                    as B0
+port delays                2.9, 3.3 and 4.0 ns outside, as   as B0
+                           released
+hit latency, throughput    at most 18 cycles, 2 pixels per   as B0
+                           cycle
+static IR drop             2.0% inside a partition and       as B0
+                           1.0% in the top
+routing layers             Metal1 to Metal5 in a partition,  as B0
+                           every metal in the top
+cell ceilings              as released                       as B0
+partition outline          827.04 x 752.22 um, width and     as B0
+                           height each within 0.01 um
+die outline                2364.48 x 1576.26 um, held the    as B0
+                           same way
+top ports and pins         the released changed top's        as B0
+                           ports, pin shapes, pin order
+                           and outline
+spare clusters             at both levels, on a pitch of     B0's, some of them rewired
+                           about 100 um over the
+                           standard-cell area
+spare share                2 to 3% of the partition's        as B0
+                           placed cells
+spare flop                 a sink of the clock tree and in   as B0
+                           a scan chain, D low, reset
+                           inactive
+partition utilization      at least 56%                      as B0
+start                      synthesis of the changed design   B0's routed databases
+held against B0            \-                                base layers, ports, pins, pin
+                                                             order and outline at both
+                                                             levels, the top's netlist and
+                                                             placement
+cells                      \-                                none added, removed, resized or
+                                                             moved
+supply grid                \-                                the partition's TopMetal1 and
+                                                             TopVia1, every layer of the
+                                                             top's own wiring
+Metal5 and Via4            \-                                changed only where a net of the
+                                                             change had wiring there in B0,
+                                                             each such shape reported
+masks                      \-                                only metal and via layers from
+                                                             Metal1 to Metal5 differ between
+                                                             the merged GDS of B0 and B1
+=========================  ================================  ================================
+
+Sign-off's ``[frozen]`` table holds B0's top to the routed layout of the
+released changed top in ports, pins, pin order and outline, and nothing
+else, so B0's cells, placement and wiring are its own. B1's tables hold
+each level against B0's routed database. The partition keeps its base
+layers, pins and outline and the layers TopMetal1 and TopVia1, which carry
+its supply grid and pins, and the locked goals allow no cell to be added,
+removed, resized or moved. The top also keeps its netlist, its placement and
+every layer of its own wiring. Sign-off refuses a start equal to the final
+layout, so B1's top is held against B0's routed top before its final step,
+which has the same cells, places, pins and wires. Sign-off holds no metal
+layer below TopVia1 in the partition, so the flow of B1 keeps new wiring
+off Metal5 and Via4 and reports every shape on them that the change
+removes.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster contains twelve cells. The leakage is the ``cell_leakage_power``
+of the kit's typical Liberty (1.20 V, 25 C), an average over the input
+states, in its unit of pW.
+
+======  ====================  ============  ==============================================
+Role    Cell                  Leakage (pW)  Use
+======  ====================  ============  ==============================================
+inv     ``sg13g2_inv_1``      63.0          an inversion, and with the NOR2 an OR
+nand2   ``sg13g2_nand2_1``    81.2          NAND, or an OR of two inverted inputs
+nor2    ``sg13g2_nor2_1``     82.9          NOR, or an inverter with one input on the tie
+and2    ``sg13g2_and2_1``     137.6         AND, such as a bit gated by a control
+mux2    ``sg13g2_mux2_1``     246.3         a selection, or with one data input on the tie
+                                            an AND or an AND with one input inverted
+xor2    ``sg13g2_xor2_1``     184.8         parity, or an inversion under a control
+a21oi   ``sg13g2_a21oi_1``    114.5         NOT((A1 AND A2) OR B1)
+o21ai   ``sg13g2_o21ai_1``    126.6         NOT((A1 OR A2) AND B1)
+buf     ``sg13g2_buf_4``      337.4         the fanout of a changed net, or hold delay
+flop    ``sg13g2_sdfrbpq_1``  720.8         one bit of state, a full scan flop
+tielo   ``sg13g2_tielo``      57.8          the cluster's low net
+tiehi   ``sg13g2_tiehi``      58.1          the cluster's high net
+======  ====================  ============  ==============================================
+
+The set covers the common repairs with as few cells as possible. An OR is
+the NOR2 followed by the inverter, so no OR2 is placed. A MUX2 whose A1
+stays on the tie gives A0 AND NOT S, and one whose A0 stays on the tie gives
+A1 AND S, so a control can gate a bit in one cell, in either polarity,
+without an inverter. The AOI and OAI cells give three-input functions in one
+cell. One inverter and one buffer are enough. The buffer takes the fanout
+of a changed net, as B1's control needs, and the buffer or the inverter with
+the NOR2 as a second inverter adds the delay of a hold repair, so no delay
+cell is placed. The flop is the only state element. The gates are of the
+smallest drive, which keeps their leakage and area low, while the buffer is
+of drive 4 for its fanout.
+
+The share sets the count. At 12 cells a cluster, 2 to 3% of about 15,000
+placed cells is 25 to 37 clusters in a partition. The floorplan check's
+tile rule, which is the flow's, gives these counts of open tiles on B0's
+partition (run R18).
+
+=======  ==========  ===========  ==================================
+Pitch    Open tiles  Spare cells  Share of B0's 15,345 placed cells
+=======  ==========  ===========  ==================================
+100 um   40          480          3.13%
+105 um   36          432          2.82%
+110 um   36          432          2.82%
+115 um   33          396          2.58%
+=======  ==========  ===========  ==================================
+
+The plan's pitch of 100 um gives more than 3%. The pitch of 105 um is the
+shortest that meets the share, and a longer one only leaves the logic
+farther from its nearest cluster. Every logic cell must lie within 0.75
+pitch (78.8 um) of a cluster. That is a little more than the half diagonal
+of a tile, 0.71 pitch, because a cluster sits at the middle of its tile's
+open area rather than of the tile.
+
+The tiles of 105 um start at the lower left corner of the core. A tile gets
+one cluster when at least 20% of the points of a 5 um grid over it lie in
+rows outside every block and hard placement blockage, each grown by a
+clearance of 5 um. The hard blockages are the SRAM halos in the partition
+and the partition halos at the top. The soft blockage that global placement
+keeps around a partition is open to spares, as it is to buffers, or the
+top's channels would get none. The cluster goes to the open point nearest
+the middle of the tile's open area, its cells side by side in two rows, and
+detailed placement moves them by a few microns at most. Its cells are named
+``spare_<tag>_<role>``, where the tag gives the tile's column and row
+(``spare_c07r01_mux2``).
+
+Every gate input and the flop's D are on the cluster's low net
+(``spare_<tag>_lo``, from its ``sg13g2_tielo``), and the flop's RESET_B is
+on its high net (``spare_<tag>_hi``, from its ``sg13g2_tiehi``). Gate
+outputs are left open. The flop's CLK is put on the net of the ``clk`` port
+before the clock tree is built, so that clock tree synthesis makes it a sink
+like every other flop, and its SCE is on ``scan_en``. The clusters are
+inserted after global placement and before the chains are stitched, so
+their flops are stitched by location with the other flops. A spare flop
+therefore shifts like any other and loads 0 in every functional cycle, and
+its Q reaches only the scan path. A change that uses it rewires its D, its
+Q and the scan input that its Q drove. The gates, the ties and the two tie
+nets are dont-touch, so that repair neither removes nor resizes them. The
+flop is left free, because clock tree synthesis does not drive a dont-touch
+sink.
+
+A cluster covers 172.37 um2 and leaks 2,211 pW. B0's layouts have these
+clusters (run R18).
+
+==============  ========  =====  ==========  =========  ==============  =============
+Level           Clusters  Cells  Area (um2)  Share      Farthest logic  Leakage (nW)
+                                                        cell
+==============  ========  =====  ==========  =========  ==============  =============
+``tmu_pipe``    36        432    6,205       2.82%      74.3 um         79.6
+``loach_tmu``   120       1,440  20,684      11.86%     76.0 um         265.3
+unit            264       3,168  45,505      \-         \-              583.7
+==============  ========  =====  ==========  =========  ==============  =============
+
+The share is that of the level's placed cells and binds only the
+partition. The top's own logic fills about an eighth of the spine, and the
+clusters cover the whole spine and both channels. A partition's spares leak
+79.6 nW, which is 2.3% of the released changed partition's leakage of
+3.48 uW and under 0.001% of its power of 10.95 mW. The unit's 583.7 nW is
+about 0.001% of its 50.84 mW (run R15, both at the typical corner).
+
+B1's change
+~~~~~~~~~~~
+
+The change lies in ``tmu_pipe`` at one site. ``pixel[31:24]`` is gated by
+``pixel_err`` between the level lerp's output register and the pixel output
+skid ``u_pix_skid``, so no net that reaches a partition pin changes. Both
+come from the same register stage, so a pixel held by back-pressure keeps
+its own error bit. The RTL, the model and the case files are patched at the
+same site (``revb/b1/*.patch``, applied after the late change's patches).
+The skid's registers then load the same values in the RTL and in B1's
+netlist, and the equivalence check can match them register by register
+(*Loach-TMU design review*, RB-4).
+
+The site is not at the pins. The partition's pins alternate between Metal3
+and Metal5, so ``pix_data[24]``, ``[26]``, ``[28]`` and ``[30]`` are on
+Metal5. A gate at the pins would have to cut those nets and remove their
+Metal5 and Via4 wiring, and a router held below Metal5 could not reach the
+pins. An output also keeps only its 30% share of the period, 2.19 ns,
+inside the partition. Ahead of the skid the gate lies on a path from
+register to register with nearly the whole period (RB-2 and RB-5).
+
+Making B1
+~~~~~~~~~
+
+B1's partition is an edit of B0's routed database. The sources are the
+eight alpha registers ``u_level_lerp.pixel[31:24]`` and the control is
+``u_level_lerp.err_out``. The functional loads of each source move to a new
+net driven by a spare gate, and its scan load, the scan input of the next
+flop in its chain, stays on the ungated register, so the chains are
+unchanged. A bit takes the free spare gate nearest the middle of its
+register and loads. A MUX2 is used with A0 on the register, A1 left on the
+tie and S on the control, so that it passes the bit while the error bit
+is low and gives zero while it is high. An AND2 takes the bit on A and the
+control through the cluster's inverter on B. The inverter is one more cell
+and one more branch of the control, so an AND2 counts 100 um farther than a
+MUX2. The control's new loads hang on it directly while its fanout stays
+within 8, the fanout limit of the kit's Liberty, and otherwise behind spare
+buffers of at most 8 loads each, taken from the clusters nearest those
+loads. No cell is added, removed, resized or moved.
+
+The changed nets are routed in a scratch session of the same database, in
+which every other net becomes special, its wires and vias turned into
+special shapes, so that the router takes them as fixed. The changed nets
+route on Metal2 to Metal4, with Metal1 for pin access, and the router must
+leave no violation. Only their wiring is kept. It is spliced into B0's
+routed DEF, where every other net keeps B0's wiring. The splice fails when
+a net outside the change has new connections, when a net of B0 is missing,
+when a changed net has no wiring, or when a changed net has new wiring on
+Metal5 or Via4, and it reports every Metal5 and Via4 shape that the change
+removes. B1's DEF is then read into a database and taken through the
+flow's final report, GDS, parasitics and views, and its abstract must equal
+B0's. B1's top is B0's routed DEF read again with B1's partition views, and
+its DEF must equal B0's.
+
+In run R19 the edit made the eight bits on 11 spare cells of six clusters,
+6 MUX2, 2 AND2 with their clusters' inverters and one buffer, and changed 26
+nets, 11 of them new. The reach is from the middle of the register and its
+loads to the gate, and for the inverters and the buffer from the control
+register.
+
+=============  =======================  ====================  ==========
+Alpha bit      Spare cell               Centre (um)           Reach (um)
+=============  =======================  ====================  ==========
+24             ``spare_c07r00_mux2``    780.96, 51.03         40.5
+25             ``spare_c07r01_mux2``    779.04, 156.87        75.8
+26             ``spare_c06r00_mux2``    677.76, 51.03         118.0
+27             ``spare_c06r01_mux2``    675.36, 156.87        130.1
+28             ``spare_c07r02_mux2``    769.44, 262.71        157.4
+29             ``spare_c07r01_and2``    776.88, 164.43        53.2
+30             ``spare_c07r00_and2``    764.40, 51.03         70.7
+31             ``spare_c06r02_mux2``    673.92, 258.93        178.2
+control        ``spare_c07r01_inv``     775.92, 160.65        56.7
+control        ``spare_c07r00_inv``     770.16, 51.03         166.5
+control        ``spare_c07r01_buf``     774.72, 156.87        60.6
+=============  =======================  ====================  ==========
+
+The control register already had three loads, so its eight new ones (six
+MUX2 selects and two inverters) hang on one spare buffer, which leaves the
+register with four. The new wiring is 3,090 um long, 18 um on Metal1, 782 um
+on Metal2, 1,313 um on Metal3 and 975 um on Metal4, with 307 vias, and the
+router left no violation. The change removed no Metal5 or Via4 shape.
+
+On the flow's extraction the paths through the new gates keep +5.043 ns of
+setup at the slow corner and +0.233 ns of hold at the fast one (run R19,
+``build/tmu_pipe_b1/timing.rpt`` of ``make revb-pipe``). The worst setup
+path runs from the control register through the buffer and the MUX2 of bit
+31 into the skid's output register, and the worst hold path from the
+register of bit 29 through its AND2 into the skid register. The whole partition keeps
++0.347 ns of setup and +0.097 ns of hold on the same extraction.
+
+B1 is made on B0's placement and inherits its hold margin. With the
+released hold margin of 0.1 ns, a first sign-off of B0 in run R18 kept
++0.001 ns on an SRAM address, so B0's partition repairs hold to 0.15 ns.
+
+Masks
+~~~~~
+
+``make mask-list`` compares the merged GDS of B0 and of B1 at each level,
+layer by layer and cell by cell (``scripts/mask_list.py``). For each cell in
+both layouts, the places where its own shapes or its instance lists differ
+are found, and the flat content of both layouts is compared there with an
+XOR. Instances in one list only are drawn in a scratch cell on each side,
+so that a via that the router placed counts as metal and a moved standard
+cell as its base layers. The list fails on a changed layer outside Metal1 to
+Metal5 and their vias, on layouts with no difference, and on a file that it
+cannot read.
+
+In run R19 both levels give the same seven layers, all of them in the cell
+``tmu_pipe``.
+
+==========  ======  ===========  ========
+Layer       Number  XOR (um2)    Polygons
+==========  ======  ===========  ========
+Metal1      8/0     2.498        40
+Via1        19/0    2.369        71
+Metal2      10/0    147.612      170
+Via2        29/0    5.611        156
+Metal3      30/0    288.260      82
+Via3        49/0    1.264        35
+Metal4      50/0    191.814      17
+==========  ======  ===========  ========
+
+Metal5, Via4, TopVia1, TopMetal1, TopMetal2 and every base layer are
+unchanged, so B1 needs new masks for Metal1 to Metal4 and Via1 to Via3 only.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The figures of B0 come from run R18 and those of B1 from run R19. Where a
+run has not yet given a figure, the table says open.
+
+.. image:: images/loach_tmu_b0.png
+   :width: 600
+   :alt: loach_tmu of revision B0 routed, with the four partitions in place
+
+The picture is B0's routed top, drawn from its merged GDS by
+``make revb-picture`` as the README's picture of the released top is. The
+top's clusters show as the regular marks in the empty part of the spine
+and in the two channels.
+
+==================================  ================  ================  ================
+Figure                              Changed design    Revision B0       Revision B1
+                                    (run R15)         (R18)             (R19)
+==================================  ================  ================  ================
+``tmu_pipe`` synthesized cells      11,932            11,932            B0's
+``tmu_pipe`` routed cells           14,762            15,345            15,345
+``tmu_pipe`` spare cells            \-                432               432, 11 used
+``tmu_pipe`` cell area (um2)        241,651           249,652           249,652
+``tmu_pipe`` utilization            58.83%            60.78%            60.78%
+``tmu_pipe`` setup, slow (ns)       +0.258            +0.443            pass
+``tmu_pipe`` hold, fast (ns)        +0.051            +0.098            pass
+``tmu_pipe`` power (mW)             10.95             open              open
+``loach_tmu`` synthesized cells     6,405             6,382             B0's
+``loach_tmu`` routed cells          10,338            12,146            12,146
+``loach_tmu`` spare cells           \-                1,440             1,440, none used
+``loach_tmu`` cell area (um2)       220,125           244,251           244,251
+``loach_tmu`` setup, slow (ns)      +0.755            open              open
+``loach_tmu`` hold, fast (ns)       +0.062            open              open
+unit power (mW)                     50.84             open              open
+changed mask layers                 \-                \-                7
+==================================  ================  ================  ================
+
+Utilization is the routed cell area over the core less the SRAMs. The
+partition's routed cells grow by 583 over the released changed partition,
+432 of them spares, and its cell area by 8,001 um2, 6,205 um2 of it spares.
+In B1's partition sign-off the electrical, slack, frozen, equivalence and
+structure checks pass (run R19).
+
+Building revision B
+~~~~~~~~~~~~~~~~~~~
+
+B0 is built from the late change's copy (``make eco-copy``). The levels
+``pipeb0`` and ``topb0`` (``make layout-pipeb0``, ``abstract-pipeb0`` and
+``layout-topb0``) synthesize the copy and lay it out from the start in
+``build/tmu_pipe_b0`` and ``build/loach_tmu_b0``. Their flow settings
+include the released ones and add the spare step after global placement,
+with the pitch, clearance and open share of the tile rule, and the
+partition's hold margin. The top reads B0's partition views, and its die,
+partition places and pins come from the released scripts unchanged.
+
+``make revb-copy`` copies the sources into ``build/revb/b1/src`` and
+applies the late change's patches and then B1's own, ``revb/b1/*.patch`` in
+name order. ``make revb-synth`` synthesizes B1's partition for the proof of
+its final netlist only, since B1's layout is B0's netlist edited.
+``make revb-pipe`` makes B1's partition from B0's routed database (the
+edit, the scratch routing, the splice, the final steps, parasitics, views
+and the timing through the new gates), and ``make revb-top`` reads B0's top
+with B1's views and checks that its DEF equals B0's. ``make mask-list``
+writes the mask lists of both levels into ``build/revb``.
+``make signoff-revb`` runs all of this, the four sign-off runs, the own
+checks of both assemblies and the mask list. It builds the released changed
+top first, because B0's top is held against it. ``make handoff-b0`` and
+``make handoff-b1`` write the hand-off of each revision with the list of
+unused spare cells of each level, and B1's with its mask list. The released
+configurations, the grade, their patches and their scripts are unchanged.
