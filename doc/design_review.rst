@@ -321,3 +321,132 @@ takes the released margin of 1.31 ns, which comes before the test-mode gate
 and the wire, as slack. The released read path kept 0.44 ns at 7.299 ns
 (run R12) and would miss 6.666 ns by about 0.19 ns. Laid out afresh, it
 meets 6.666 ns by 0.124 ns (run R16).
+
+Revision B
+----------
+
+The plan of revision B and its locked limits were worked through in the
+same way before B0 was laid out, and the plan was fixed as the table
+states. The *Loach-TMU specification*, section Revision B: spare cells and
+a metal-only change, describes both revisions as built. Runs R18 and R19
+make and sign off B0 and B1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - RB-1
+     - The plan gives each partition about 40 spare scan flops with tied
+       clocks, outside the chains. The floorplan check counts every scan
+       flop against the chains, and the shift simulation fails on a scan
+       flop in no chain. Stitched with a tied clock, a spare flop never
+       shifts.
+     - serious
+     - The spare flop is a full scan flop, a sink of the clock tree,
+       stitched into a chain by location with the other flops, with D tied
+       low and reset inactive. A fix that uses it rewires its D, its Q and
+       the next scan input.
+     - The floorplan check and the scan shift simulation through every
+       chain of B0 and B1, both counting the spare flops
+       (``make ci-revb-floorplan``, ``make own-checks ASSEMBLY=b0`` and
+       ``ASSEMBLY=b1``). ``tests/floorplan/run.py --spares`` shows the
+       check failing on seven bad copies of B0's placed layouts, among them
+       a spare flop out of its chain and one clocked from its tie.
+     - open: the floorplan check passes on B0's routed layouts (36 of 36
+       and 120 of 120 spare flops on chains and sinks of the ``clk``
+       tree) and its test gives every case as expected (run R18). The
+       shift simulation passed on B0's layouts before the closure changes
+       (4 chains of 459 flops in the partition, 9,843 flops in 24 chains
+       in the unit) and has yet to run on R18's layouts and on B1.
+
+   * - RB-2
+     - The partition's pins alternate between Metal3 and Metal5, so
+       ``pix_data[24]``, ``[26]``, ``[28]`` and ``[30]`` are on Metal5. A
+       change at the pins must cut those nets and remove their Metal5 and
+       Via4 wiring, and a router held below Metal5 cannot reach the pins.
+     - serious
+     - The site is ahead of the output skid, so no net that reaches a pin
+       changes. The target holds the supply grid layers and the top's
+       wiring. Metal5 and Via4 change only where a net of the change had
+       wiring there in B0, and the ECO stage reports each such shape.
+     - The layers of the ``[frozen]`` tables of ``tmu_pipe_b1`` and
+       ``loach_tmu_b1``. The mask list from the XOR of the merged GDS
+       (``make mask-list``), which ``tests/mask_list/run.py`` shows failing
+       on a base layer changed, on TopMetal1 changed and on 10 other bad
+       inputs.
+     - open: the frozen check of ``tmu_pipe_b1`` passes (run R19). The
+       mask list gives Metal1 to Metal4 and Via1 to Via3 at both levels,
+       the splice removed no Metal5 or Via4 shape, and the mask list's
+       test gives 15 of 15 cases as expected. The frozen check of
+       ``loach_tmu_b1`` has yet to run.
+
+   * - RB-3
+     - The planned case check asked only that B1's cases differ in the
+       alpha of error pixels and that error pixels exist. A patch that
+       zeroes one level's bilinear alpha before the level lerp gives
+       lerp(0, alpha, weight), not zero, and passes the check, the bench
+       and the equivalence check with the same wrong RTL.
+     - serious
+     - The case check requires alpha zero in every lane whose error bit is
+       set, every other bit and record equal, and at least one such lane
+       with a non-zero alpha in the changed design.
+     - The case comparison (``scripts/compare_cases.py --rule
+       alpha-on-error`` through ``make revb-cases``).
+       ``tests/compare_alpha/run.py`` shows it failing on R changed on an
+       error pixel, on alpha changed on a pixel without the error bit, on a
+       non-zero alpha on an error pixel, on cases with no such lane and on
+       13 other bad inputs.
+     - covered: the comparison passes on 16 files (14,396 records), in
+       which 830 of the 960 error lanes have their alpha cleared, and the
+       test gives 19 of 19 inputs as expected (run R19). Both run in CI
+       (``ci-revb``).
+
+   * - RB-4
+     - If the RTL gates alpha at the pins and the ECO ahead of the skid,
+       the skid's registers load different values, and the register by
+       register equivalence check fails whenever ``pixel_err`` and an alpha
+       bit are both 1.
+     - minor
+     - The site is fixed ahead of ``u_pix_skid``, and the RTL, model and
+       case patches are written at that site.
+     - Sign-off's equivalence check of B1's final partition netlist
+       against the patched RTL.
+     - covered: the equivalence check of ``tmu_pipe_b1`` passes (run R19)
+
+   * - RB-5
+     - With one AND2 and one MUX2 a cluster, eight alpha bits need about
+       four clusters up to about 200 um from the output register, and a
+       gate at the pins would add about 0.9 ns against about 1.0 ns of
+       slack on a partition output.
+     - minor
+     - With the site ahead of the skid, the path runs from register to
+       register with nearly a whole period of slack. The cells of a
+       cluster are derived in the specification.
+     - The worst path through the new gates in B1's partition sign-off,
+       recorded with the spares used and their distances
+       (``build/tmu_pipe_b1/timing.rpt`` and
+       ``build/tmu_pipe_b1/step/spares_used.txt``).
+     - covered: the eight bits use 11 spare cells of six clusters, the
+       farthest gate 178 um from its register and loads. Through the new
+       gates setup keeps +5.043 ns and hold +0.233 ns on the flow's
+       extraction, and the slack check of ``tmu_pipe_b1`` passes (run R19).
+
+These cases were worked through revision B without finding a fault. A MUX2
+with A1 on the tie and S on the control gives zero exactly when the error
+bit is set, and an AND2 behind its cluster's inverter gives the same. The
+alpha and the error bit come from the same register stage, so a pixel held
+by back-pressure keeps its own error bit. Lanes whose keep bit is clear
+never come from a pipe, and the pixels of the testmode case are zero
+already. Scan shift through the alpha registers is unchanged, because
+their scan loads stay ungated. A spare flop's unknown value after power-up
+reaches only the scan path and becomes 0 at the first functional edge. The
+control's fanout would be 11 against the limit of 8 in the kit's Liberty,
+and the spare buffer brings it to 4. Hold on the new paths at the fast
+corner, B1's abstract and top DEF against B0's, and the spares' leakage
+against the partition's were worked through as well.
