@@ -166,6 +166,11 @@ stream order, with the same ``pix_keep``. A lane whose keep bit is clear has
 zero data and a zero error bit. A pixel is R in bits 7:0, G in 15:8, B in
 23:16 and A in 31:24.
 
+In revision B1 of the changed design (the *Loach-TMU specification*,
+section Revision B) a pixel whose error bit is set has A zero. Its R, G, B
+and error bit are those of the changed design, and a lane whose keep bit is
+clear still has zero data and a zero error bit.
+
 Level table
 -----------
 

@@ -289,6 +289,110 @@ Each of these was seen to fail once on a bad input:
   equivalent in both jobs.
 * ``eco-copy`` stops when a hunk of a patch does not apply.
 
+Revision B
+----------
+
+Revision B0 has the changed design's RTL, model and cases, so its bench
+and cases are those of section Late change. Revision B1 runs on its own
+copy of the sources (``make revb-copy``), the late change's copy with B1's
+patches. Its model zeroes the alpha of a pixel whose error bit is set, and
+its case files are those that the patched model generates. ``make
+revb-tb`` runs the copy's model self-test, the check of its cases against
+the model and the twelve runs of ``tb/run.sh`` in Verilator with the checks
+inside the design. All 12 runs pass, with a latency of 17 cycles and 2.000
+pixels per cycle (run R19).
+
+``make revb-cases`` compares B1's case files with the changed design's
+record by record under the rule ``alpha-on-error`` of
+``scripts/compare_cases.py``. In every lane whose error bit is set, B1's
+alpha must be zero. Every other bit of every record must be equal, and at
+least one error lane must have a non-zero alpha in the changed design, so
+that the rule is exercised (*Loach-TMU design review*, RB-3). Its summary
+(``build/revb/compare_alpha.txt``) gives these counts (run R19).
+
+======================================  ========
+Comparison                              Count
+======================================  ========
+files                                   16
+records of the changed design           14,396
+error lanes                             960
+error lanes with non-zero alpha before  830
+error lanes whose alpha was cleared     830
+======================================  ========
+
+The 130 error lanes that keep their alpha are those of the testmode case,
+whose pixels are zero in both designs.
+
+The spare clusters are held by the floorplan check whenever a level's flow
+settings give a spare pitch. It requires one cluster in every open tile and
+none elsewhere, the twelve cells of each cluster by role and master, a
+partition share of 2 to 3% of the placed cells, every logic cell within
+0.75 pitch of a cluster, no spare in a block or a halo, every spare input
+but the flop's clock and scan pins on its cluster's ties, every spare flop
+on a chain, a sink of the ``clk`` tree and enabled by ``scan_en``, and 56%
+utilization with the spares. The scan shift simulation of the own checks
+(``make own-checks ASSEMBLY=b0`` and ``ASSEMBLY=b1``) shifts a pattern
+through every chain of the routed netlists and fails on a scan flop in no
+chain, so it counts the spare flops with the others. B1 adds no flop, so it
+is checked against B0's chain reports.
+
+Each of these was seen to fail once on a bad input:
+
+* The alpha comparison (``tests/compare_alpha/run.py``) gives 19 of 19
+  inputs as expected. It fails on R or B changed on an error pixel, on
+  alpha changed on a pixel without the error bit, on an error pixel whose
+  alpha is left or half cleared, on the error bit cleared, on data or an
+  error bit in an empty lane, on cases with no error lane or none with a
+  non-zero alpha, on the unchanged design, on a shifted latency, on a
+  missing or extra file or record, on an unreadable file or folder, and on
+  the real pair under the default rule. It passes the real pair under
+  ``alpha-on-error``.
+* The floorplan check (``tests/floorplan/run.py --spares``) fails on seven
+  bad copies of B0's placed layouts: a partition without spares, a cluster
+  without its XOR2, a spare flop out of its chain, a spare flop clocked from
+  its tie, a spare inverter in an SRAM halo, a spare input left floating and
+  a spare at the top in a partition halo. B0 as laid out passes.
+* The mask list (``tests/mask_list/run.py``) gives 15 of 15 cases as
+  expected on small GDS pairs. It passes a metal-only change, a via placed
+  by the router and a doubled instance, and fails on Activ moved, GatPoly
+  added, Cont removed, TopMetal1 changed, an Activ label moved, a moved
+  instance, an added cell, no change, an unreadable or missing file, a
+  missing top cell and a layer table that numbers the metals differently.
+* The list of unused spare cells of the hand-off
+  (``tests/spare_list/run.py``) gives 11 of 11 cases as expected. It
+  reports a used gate, flop and tie, and fails on a DEF without spares, on
+  a line or net that it cannot read, on a section shorter than its count,
+  on a cluster without one of its roles, on a spare of another master and
+  on an unplaced spare.
+
+``ci-revb`` runs sign-off's lock, design, bench, coverage and mutant groups
+of all four configurations, B0's partition through global placement with
+its checks and proof, both B0 levels placed for the early sign-off runs,
+the floorplan check with the spares and its test, ``revb-cases`` with its
+test, and the tests of the mask list and the spare list. It does not route
+B0, make B1's layout, compute the mask list of the real layouts or run the
+scan shift simulation. ``make signoff-revb`` runs those, with sign-off's
+layout checks of all four configurations. ``make revb-tb`` runs in neither.
+
+The mutant draws of B0 in sign-off (run R18) equal the changed design's,
+with the same survivors: ``texel_valid`` never reset in the partition's
+draw, and the SRAM read enable stuck high, a partition's first
+synchronizer flop never reset and ``access_valid`` never reset in the
+top's (section Mutants). In the draws of B1 (``ci-revb`` at commit
+17a2f72) the top keeps those three survivors. The partition's draw sets
+aside ``texel_valid`` never reset by sign-off's rule for macro pins, as it
+does ``color_valid``, and catches every mutant that it keeps. The release
+run reports the draws of both revisions again.
+
+======================  ===========  =============  =============
+Draw                    Changed      Revision B0    Revision B1
+======================  ===========  =============  =============
+``loach_tmu``, all      28 of 30     28 of 30       28 of 30
+``loach_tmu``, control  19 of 20     19 of 20       19 of 20
+``tmu_pipe``, all       30 of 30     30 of 30       30 of 30
+``tmu_pipe``, control   19 of 20     19 of 20       20 of 20
+======================  ===========  =============  =============
+
 Known weaknesses
 ----------------
 
