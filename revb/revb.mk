@@ -248,7 +248,7 @@ $(topb1_DIR)/layout.checked: $(topb1_DIR)/final.def $(topb0_DIR)/final.def
 	fi
 	touch $@
 
-# B1's cases, the mask list and the spare checks
+# B1's cases, the mask list, the spare checks and the picture
 -include revb/cases.mk
 -include revb/masks.mk
 -include revb/checks.mk
@@ -288,3 +288,4 @@ $(pipeb1_DIR)/timing.rpt: $(pipeb1_SPEFS) flow/tmu_pipe_b1/timing.tcl
 	  SPEF_FAST=$(pipeb1_DIR)/tmu_pipe_fast.spef SPARES_USED=$(pipeb1_STEP)/spares_used.txt \
 	  TIMING_REPORT=$@,flow/tmu_pipe_b1/timing.tcl) > $(@:.rpt=.log) 2>&1
 	@head -4 $@
+-include revb/picture.mk
