@@ -75,6 +75,16 @@ R17    b932cb2  top eco    release    +0.755  0      +0.062  \-        0      22
 R17    b932cb2  pipe 150   release    +0.124  0      +0.012  \-        0      240,891     release 1.1, PASS
 R17    b932cb2  top 150    release    +0.485  0      +0.080  \-        0      219,368     release 1.1, PASS;
                                                                                           extra rules clean
+R18    27bffbe  pipe b0    sign-off   +0.456  0      +0.001  \-        0      246,599     trial: 36 clusters,
+                                                                                          hold on an SRAM address
+R18    27bffbe  top b0     sign-off   +0.679  0      +0.072  \-        0      236,799     trial: channels bare
+R18    17a2f72  pipe b0    sign-off   +0.443  0      +0.098  \-        0      249,652     hold margin 0.15 ns,
+                                                                                          PASS
+R18    17a2f72  top b0     sign-off   +0.709  0      +0.094  \-        0      244,251     120 clusters, PASS;
+                                                                                          flat +0.477/+0.094
+R19    17a2f72  pipe b1    sign-off   +0.443  0      +0.098  \-        0      249,652     metal only, 11 spares,
+                                                                                          PASS
+R19    17a2f72  top b1     sign-off   +0.709  0      +0.094  \-        0      244,251     B0's top, PASS
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -97,3 +107,5 @@ Records
 * ``r15_release.rst``: release 1.0.1, the block's own views and the tops' extra-rule DRC.
 * ``r16_grade_trial.rst``: the 150 MHz grade laid out afresh, its classes of paths and first sign-off.
 * ``r17_release.rst``: release 1.1, the released designs and the grade from a clean checkout.
+* ``r18_revb0.rst``: revision B0, the spare clusters, trial and closure.
+* ``r19_revb1.rst``: revision B1, the alpha change made in metal from B0's spares.

@@ -39,6 +39,46 @@ loach_tmu_150,setup_slack_ns,0.484996
 loach_tmu_150,synth_cells,6396
 loach_tmu_150,timed_endpoints,13197
 loach_tmu_150,wire_length_um,1.41575e+06
+loach_tmu_b0,bench_fill_next_hit_cycles,2
+loach_tmu_b0,bench_fill_to_pixel_north_cycles,12
+loach_tmu_b0,bench_fill_to_pixel_south_cycles,13
+loach_tmu_b0,bench_held_fragments,64
+loach_tmu_b0,bench_hit_latency_cycles,17
+loach_tmu_b0,bench_hit_pixels_per_cycle,2
+loach_tmu_b0,bench_throttled_pixels_per_cycle,1.75
+loach_tmu_b0,cell_area_um2,244251
+loach_tmu_b0,core_area_um2,3.64209e+06
+loach_tmu_b0,die_area_um2,3.72704e+06
+loach_tmu_b0,excepted_endpoints,1224
+loach_tmu_b0,exceptions,8
+loach_tmu_b0,hold_slack_ns,0.093521
+loach_tmu_b0,max_delays_ns,37.299
+loach_tmu_b0,period_ns,7.299
+loach_tmu_b0,power_mw,53.5721
+loach_tmu_b0,setup_slack_ns,0.708715
+loach_tmu_b0,synth_cells,6382
+loach_tmu_b0,timed_endpoints,13437
+loach_tmu_b0,wire_length_um,1.47627e+06
+loach_tmu_b1,bench_fill_next_hit_cycles,2
+loach_tmu_b1,bench_fill_to_pixel_north_cycles,12
+loach_tmu_b1,bench_fill_to_pixel_south_cycles,13
+loach_tmu_b1,bench_held_fragments,64
+loach_tmu_b1,bench_hit_latency_cycles,17
+loach_tmu_b1,bench_hit_pixels_per_cycle,2
+loach_tmu_b1,bench_throttled_pixels_per_cycle,1.75
+loach_tmu_b1,cell_area_um2,244251
+loach_tmu_b1,core_area_um2,3.64209e+06
+loach_tmu_b1,die_area_um2,3.72704e+06
+loach_tmu_b1,excepted_endpoints,1224
+loach_tmu_b1,exceptions,8
+loach_tmu_b1,hold_slack_ns,0.093521
+loach_tmu_b1,max_delays_ns,37.299
+loach_tmu_b1,period_ns,7.299
+loach_tmu_b1,power_mw,53.594
+loach_tmu_b1,setup_slack_ns,0.708715
+loach_tmu_b1,synth_cells,6382
+loach_tmu_b1,timed_endpoints,13437
+loach_tmu_b1,wire_length_um,1.47627e+06
 loach_tmu_eco,bench_fill_next_hit_cycles,2
 loach_tmu_eco,bench_fill_to_pixel_north_cycles,12
 loach_tmu_eco,bench_fill_to_pixel_south_cycles,13
@@ -99,6 +139,46 @@ tmu_pipe_150,setup_slack_ns,0.123784
 tmu_pipe_150,synth_cells,11979
 tmu_pipe_150,timed_endpoints,8019
 tmu_pipe_150,wire_length_um,666275
+tmu_pipe_b0,bench_fill_next_hit_cycles,2
+tmu_pipe_b0,bench_fill_to_pixel_north_cycles,12
+tmu_pipe_b0,bench_fill_to_pixel_south_cycles,13
+tmu_pipe_b0,bench_held_fragments,64
+tmu_pipe_b0,bench_hit_latency_cycles,17
+tmu_pipe_b0,bench_hit_pixels_per_cycle,2
+tmu_pipe_b0,bench_throttled_pixels_per_cycle,1.75
+tmu_pipe_b0,cell_area_um2,249652
+tmu_pipe_b0,core_area_um2,608715
+tmu_pipe_b0,die_area_um2,622116
+tmu_pipe_b0,excepted_endpoints,578
+tmu_pipe_b0,exceptions,8
+tmu_pipe_b0,hold_slack_ns,0.097774
+tmu_pipe_b0,max_delays_ns,14.1897
+tmu_pipe_b0,period_ns,7.299
+tmu_pipe_b0,power_mw,11.1921
+tmu_pipe_b0,setup_slack_ns,0.442901
+tmu_pipe_b0,synth_cells,11932
+tmu_pipe_b0,timed_endpoints,8091
+tmu_pipe_b0,wire_length_um,665424
+tmu_pipe_b1,bench_fill_next_hit_cycles,2
+tmu_pipe_b1,bench_fill_to_pixel_north_cycles,12
+tmu_pipe_b1,bench_fill_to_pixel_south_cycles,13
+tmu_pipe_b1,bench_held_fragments,64
+tmu_pipe_b1,bench_hit_latency_cycles,17
+tmu_pipe_b1,bench_hit_pixels_per_cycle,2
+tmu_pipe_b1,bench_throttled_pixels_per_cycle,1.75
+tmu_pipe_b1,cell_area_um2,249652
+tmu_pipe_b1,core_area_um2,608715
+tmu_pipe_b1,die_area_um2,622116
+tmu_pipe_b1,excepted_endpoints,578
+tmu_pipe_b1,exceptions,8
+tmu_pipe_b1,hold_slack_ns,0.09774
+tmu_pipe_b1,max_delays_ns,14.1897
+tmu_pipe_b1,period_ns,7.299
+tmu_pipe_b1,power_mw,11.1975
+tmu_pipe_b1,setup_slack_ns,0.442822
+tmu_pipe_b1,synth_cells,11967
+tmu_pipe_b1,timed_endpoints,8091
+tmu_pipe_b1,wire_length_um,667850
 tmu_pipe_eco,bench_fill_next_hit_cycles,2
 tmu_pipe_eco,bench_fill_to_pixel_north_cycles,12
 tmu_pipe_eco,bench_fill_to_pixel_south_cycles,13
