@@ -24,7 +24,7 @@ help:
 	@echo "  signoff-released, signoff-grade, signoff-revb: one of the three parts"
 	@echo "each level of the 150 MHz grade and of revision B0: the targets above with LEVEL = pipe150, top150, pipeb0 or topb0"
 	@echo "revision B1 on B0's routed databases: revb-synth revb-pipe revb-top mask-list"
-	@echo "handoff: the hand-off files of the released designs, the grade and revision B; make -j3 drc-extra: the three released tops against the extra rules"
+	@echo "handoff: the hand-off files of the released designs, the grade and revision B; make -j5 drc-extra: the five tops against the extra rules"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
 
@@ -384,12 +384,12 @@ signoff-revb:
 
 # The tops' layouts against the kit's extra rules as well, which a release
 # of over 10,000 cells leaves out, after make signoff has signed off the
-# partitions. Each run takes over half an hour, so the three run side by side.
-.PHONY: drc-extra drc-extra-frozen drc-extra-eco drc-extra-grade
+# partitions. Each run takes over half an hour, so they run side by side.
+.PHONY: drc-extra drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1
 
 DRC_EXTRA = $(BUILD)/signoff/drc_extra
 
-drc-extra: drc-extra-frozen drc-extra-eco drc-extra-grade
+drc-extra: drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1
 
 drc-extra-frozen:
 	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu
@@ -401,6 +401,14 @@ drc-extra-eco:
 drc-extra-grade:
 	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_150 \
 	  -D top=$(BUILD)/loach_tmu_150 -D pipe=$(BUILD)/tmu_pipe_150 -D pipe_report=$(BUILD)/signoff/tmu_pipe_150/report.json
+
+drc-extra-b0:
+	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_b0 \
+	  -D top=$(BUILD)/loach_tmu_b0 -D pipe=$(BUILD)/tmu_pipe_b0 -D pipe_report=$(BUILD)/signoff/tmu_pipe_b0/report.json
+
+drc-extra-b1:
+	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_b1 \
+	  -D top=$(BUILD)/loach_tmu_b1 -D pipe=$(BUILD)/tmu_pipe_b1 -D pipe_report=$(BUILD)/signoff/tmu_pipe_b1/report.json
 
 -include scripts/checks.mk
 -include scripts/handoff.mk

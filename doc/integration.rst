@@ -504,15 +504,87 @@ grade from a clean checkout to the same final layouts and gave SIGNOFF PASS
 on ``tmu_pipe_150`` and ``loach_tmu_150``, with ``--release`` as well, and
 the grade's top passed sign-off's DRC with the kit's extra rules.
 
+Revision B
+----------
+
+Revision B0 is the design after the late change, laid out afresh with
+clusters of spare cells at both levels, and revision B1 is B0 with one
+functional change made only in metal and via layers (*Loach-TMU
+specification*, section Revision B: spare cells and a metal-only change).
+Their clock, modes, outside delays, latency, throughput, supply pins and
+outline are those of the released changed design. Both are drop-ins for it.
+The drop-in check of ``make handoff`` finds each unit abstract equal to the
+released changed design's in outline, origin, 449 pins with 537 shapes,
+directions, uses and obstructions, and sign-off's frozen table holds B0's
+top to the released changed top's ports, pin shapes, pin order and outline
+(run R18). B1's top is B0's top as routed, with B1's partition inside.
+
+In B1 a pixel whose error bit is set leaves the unit with its alpha byte,
+``pix_data[31:24]``, at zero. R, G, B, ``pix_err`` and every other output
+behave as in the released changed design (*Loach-TMU interface*, section
+Pixel beat). A blender that reads alpha therefore shows nothing of a
+failed read, whichever revision it is given.
+
+The chip must take each revision's own timing model, parasitics and power,
+which differ from the released design's as below. B0 and B1 differ from
+each other only inside the partition, by 11 rewired spare cells and the
+wiring of 26 nets, and their figures at the chip's boundary are equal.
+
+==========================================  ===================  ===================  ===================
+Figure                                      Released changed     Revision B0          Revision B1
+                                            design (run R15)     (run R18)            (run R19)
+==========================================  ===================  ===================  ===================
+top setup slack, slow corner                +0.755 ns            +0.709 ns            +0.709 ns
+top hold slack, fast corner                 +0.062 ns            +0.094 ns            +0.094 ns
+power on the workload, typical corner       50.84 mW             53.57 mW             53.59 mW
+static drop, VDD, both levels               0.082%               0.086%               0.086%
+==========================================  ===================  ===================  ===================
+
+B0's top tree brings the edge to the partition pins at 0.786 to 0.916 ns at
+the slow corner, against 0.801 to 0.934 ns in the released design, and the
+mean arrival at the top's registers, from which the outside delays count,
+is 2.029 ns against 1.879 ns (``clock_pins.txt``, run R18). The skew that
+sign-off reads is 0.136 ns among the top's registers and 0.169 ns among
+the partition's. At the fast corner the top's registers' mean is 0.831 ns
+against 0.803 ns.
+
+The timing models of B0 and B1 are written and checked as under The block
+as a hard macro, and are equal to each other. With ramps at the inputs they
+differ from the level by at most 1.9 ps at the fast corner and 2.9 ps at
+the typical one. At the slow corner the hold of the ``frag_*`` inputs reads
+6.0 ps less in the model than in the level, and of the ``pix_*`` inputs
+4.0 ps less, over the bound of 5 ps. The model is pessimistic there, but
+the check fails, so ``make handoff`` leaves out B0's and B1's slow models
+and their ``unit_views.txt`` (see Not checked). With the specification's
+driving cell the slow model reads 30.1 ps less setup and 23.2 ps more hold
+at ``frag_*`` than the level.
+
+Each revision's hand-off adds a list of the spare cells of each level,
+``NAME.spares.txt``, written from the routed DEF by
+``scripts/spare_list.py``. It gives each unused spare with its cell, place
+and orientation, and each used one with the net that it drives. A gate
+counts as used when an output drives a net, the flop when its D has left
+its cluster's low tie, and a tie when its net reaches more than its own
+cluster's spares. B0 leaves all 432 spares of the partition and all 1,440
+of the top unused. B1 uses 11 in the partition (six MUX2, two AND2, two
+inverters and one buffer) and leaves 421 there and all of the top's. A
+later metal-only change can take the unused ones, which the floorplan check
+shows to lie within 78.8 um of every logic cell. B1's hand-off also holds
+its mask list, ``NAME.masks.txt``, from ``make mask-list``: against B0,
+only Metal1 to Metal4 and Via1 to Via3 differ, all inside the partition
+cell, so B1 needs new masks for those seven layers alone.
+
 Hand-off
 --------
 
 The block is handed off as the files below, once for the frozen design,
-once for the design after the late change and once for the 150 MHz grade.
+once for the design after the late change, once for the 150 MHz grade and
+once for each of revisions B0 and B1.
 ``make handoff`` writes them under ``build/handoff/``, the frozen design in
 ``frozen/`` and the changed design in ``eco/``, both from run R14, and the
-grade in ``grade/`` from run R16, through the targets ``handoff-frozen``,
-``handoff-eco`` and ``handoff-grade``. Each target builds a missing view
+grade in ``grade/`` from run R16 and revisions B0 and B1 in ``b0/`` and
+``b1/`` from runs R18 and R19, through the targets ``handoff-frozen``,
+``handoff-eco``, ``handoff-grade``, ``handoff-b0`` and ``handoff-b1``. Each target builds a missing view
 of the layout through the flow's own rules. Sign-off's netlists and
 parasitics and the flat timing report are taken as they stand, because
 only a whole sign-off run or the own checks make them, and the target fails
@@ -571,9 +643,17 @@ name.
      - the block's timing model in ``func``, written in a session of that
        corner alone
      - ``make handoff``
+   * - ``NAME.spares.txt``
+     - revisions B0 and B1: the level's spare cells, unused ones with cell,
+       place and orientation, used ones with the net they drive
+     - ``make handoff``
+   * - ``NAME.masks.txt``
+     - revision B1: the layers that differ from B0's merged GDS, by layer
+       and cell
+     - ``make mask-list``
    * - ``unit_views.txt``
      - the checks of the block's abstract and timing models, and in the
-       grade the drop-in check
+       grade and revision B the drop-in check
      - ``make handoff``
    * - ``sdc_readback.txt``
      - the read-back of each SDC and the register that its port delays count
@@ -762,12 +842,19 @@ Not checked
 * The copied files are compared with their sources only by the manifest's
   checksums at the time of copying. The layout tool's databases are not
   opened again.
-* The drop-in check compares the grade's abstract with the released one and
-  not the layouts behind them. Their antenna figures are not compared, and
+* The drop-in check compares the abstracts of the grade and of revision B
+  with the released one and not the layouts behind them. Their antenna figures are not compared, and
   nor are the two grades' GDS, netlists or timing models.
 * The timing model's minimum period of ``clk`` is shorter than the
   partition view's own (6.135 ns against 6.623 ns at the slow corner in the
   grade, run R16), so it does not bound the block's clock. Each design is
   signed off at its own period only.
-* The grade's top has not been run against the kit's extra rules, which
-  ``make drc-extra`` runs on the released tops only.
+* The timing models of revisions B0 and B1 at the slow corner are not
+  handed off. Driven by ramps, their ``frag_*`` and ``pix_*`` input holds
+  read 6.0 ps and 4.0 ps less than the level's, over the check's bound of
+  5 ps, so ``make handoff-b0`` and ``handoff-b1`` fail at that check and
+  leave out ``loach_tmu_slow.lib`` and ``unit_views.txt`` (run R18). Their
+  typical and fast models pass.
+* The spare list takes the output pins of the twelve spare cells from a
+  table of their masters and is checked only on its own bad inputs and on
+  B0's and B1's layouts.
