@@ -18,17 +18,14 @@ the inverter that the AND2 needs. Two faults showed.
 
 * The router left one Metal1 spacing violation beside the MUX2 of cluster
   c06r01, whose AND2 and inverter were also rewired, between the new
-  inverted control and the MUX2's pin, among held wires:
-
-  ::
-
-    Violations left: 1 Metal Spacing on Metal1.
-      1 at ( 677.47 157.40 ) - ( 677.62 157.60 ): pins or wires hemmed in by obstructions or supply wires
-
+  inverted control and the MUX2's pin, among held wires.
 * The scratch session could not write its DEF. Some held wires carry
   patches that are odd in both directions, which a special wire cannot
-  describe (``ODB-0465``). The held shapes are now removed before the DEF
-  is written, since only the changed nets are taken from it.
+  describe. The held shapes are now removed before the DEF is written,
+  since only the changed nets are taken from it.
+
+The router's messages are in ``tools/README.rst``, section Metal-only
+routing of revision B1.
 
 An AND2 now counts 100 um farther than a MUX2, because it needs the
 cluster's inverter and one more branch of the control. The edit then took
