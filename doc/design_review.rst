@@ -358,12 +358,13 @@ make and sign off B0 and B1.
        ``ASSEMBLY=b1``). ``tests/floorplan/run.py --spares`` shows the
        check failing on seven bad copies of B0's placed layouts, among them
        a spare flop out of its chain and one clocked from its tie.
-     - open: the floorplan check passes on B0's routed layouts (36 of 36
+     - covered: the floorplan check passes on B0's routed layouts (36 of 36
        and 120 of 120 spare flops on chains and sinks of the ``clk``
        tree) and its test gives every case as expected (run R18). The
-       shift simulation passed on B0's layouts before the closure changes
-       (4 chains of 459 flops in the partition, 9,843 flops in 24 chains
-       in the unit) and has yet to run on R18's layouts and on B1.
+       shift simulation passes through every chain of B0 and of B1, 4
+       chains of 459 flops in the partition, 36 of them spares, and 24
+       chains of 316 to 459 flops, 9,873 in all, in the unit (runs R18 and
+       R19). Both run in CI or in ``make signoff``.
 
    * - RB-2
      - The partition's pins alternate between Metal3 and Metal5, so
@@ -380,11 +381,12 @@ make and sign off B0 and B1.
        (``make mask-list``), which ``tests/mask_list/run.py`` shows failing
        on a base layer changed, on TopMetal1 changed and on 10 other bad
        inputs.
-     - open: the frozen check of ``tmu_pipe_b1`` passes (run R19). The
-       mask list gives Metal1 to Metal4 and Via1 to Via3 at both levels,
-       the splice removed no Metal5 or Via4 shape, and the mask list's
-       test gives 15 of 15 cases as expected. The frozen check of
-       ``loach_tmu_b1`` has yet to run.
+     - covered: the frozen checks of ``tmu_pipe_b1`` and ``loach_tmu_b1``
+       pass, with TopMetal1 and TopVia1 held in the partition and every
+       layer of the top's wiring held (run R19). The mask list gives
+       Metal1 to Metal4 and Via1 to Via3 at both levels, the splice removed
+       no Metal5 or Via4 shape, and the mask list's test gives 15 of 15
+       cases as expected, in CI.
 
    * - RB-3
      - The planned case check asked only that B1's cases differ in the

@@ -1311,8 +1311,9 @@ unchanged, so B1 needs new masks for Metal1 to Metal4 and Via1 to Via3 only.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The figures of B0 come from run R18 and those of B1 from run R19. Where a
-run has not yet given a figure, the table says open.
+The figures of B0 come from run R18 and those of B1 from run R19. Both
+levels of each passed every sign-off check, and the clean-checkout run R20
+gave SIGNOFF PASS on all four configurations with ``--release``.
 
 .. image:: images/loach_tmu_b0.png
    :width: 600
@@ -1332,24 +1333,30 @@ Figure                              Changed design    Revision B0       Revision
 ``tmu_pipe`` spare cells            \-                432               432, 11 used
 ``tmu_pipe`` cell area (um2)        241,651           249,652           249,652
 ``tmu_pipe`` utilization            58.83%            60.78%            60.78%
-``tmu_pipe`` setup, slow (ns)       +0.258            +0.443            pass
-``tmu_pipe`` hold, fast (ns)        +0.051            +0.098            pass
-``tmu_pipe`` power (mW)             10.95             open              open
+``tmu_pipe`` setup, slow (ns)       +0.258            +0.443            +0.443
+``tmu_pipe`` hold, fast (ns)        +0.051            +0.098            +0.098
+``tmu_pipe`` power (mW)             10.95             11.19             11.20
 ``loach_tmu`` synthesized cells     6,405             6,382             B0's
 ``loach_tmu`` routed cells          10,338            12,146            12,146
 ``loach_tmu`` spare cells           \-                1,440             1,440, none used
 ``loach_tmu`` cell area (um2)       220,125           244,251           244,251
-``loach_tmu`` setup, slow (ns)      +0.755            open              open
-``loach_tmu`` hold, fast (ns)       +0.062            open              open
-unit power (mW)                     50.84             open              open
+``loach_tmu`` setup, slow (ns)      +0.755            +0.709            +0.709
+``loach_tmu`` hold, fast (ns)       +0.062            +0.094            +0.094
+unit power (mW)                     50.84             53.57             53.59
 changed mask layers                 \-                \-                7
 ==================================  ================  ================  ================
 
 Utilization is the routed cell area over the core less the SRAMs. The
 partition's routed cells grow by 583 over the released changed partition,
 432 of them spares, and its cell area by 8,001 um2, 6,205 um2 of it spares.
-In B1's partition sign-off the electrical, slack, frozen, equivalence and
-structure checks pass (run R19).
+B1's partition synthesis of the patched RTL, the reference of sign-off's
+equivalence check, has 11,967 cells. Flat timing of either assembly on
+sign-off's netlists and parasitics gives +0.477 ns of setup and +0.094 ns
+of hold over both modes and both corners, and the static drops of the two
+levels add to 0.086% on VDD and 0.082% on VSS (``make own-checks
+ASSEMBLY=b0`` and ``b1``). The power of the unit rises by 5.4% over the
+released changed design, 0.24 mW in each partition and the rest in the
+top, whose clusters and buffers add 24,126 um2 of cells.
 
 Building revision B
 ~~~~~~~~~~~~~~~~~~~
