@@ -352,6 +352,9 @@ Each of these was seen to fail once on a bad input:
   without its XOR2, a spare flop out of its chain, a spare flop clocked from
   its tie, a spare inverter in an SRAM halo, a spare input left floating and
   a spare at the top in a partition halo. B0 as laid out passes.
+* The scan shift simulation (``tests/scan_shift/run.py``) fails on a
+  spare flop that is clocked and enabled but stitched into no chain, with
+  its six earlier bad netlists, and passes the whole one (7 of 7 cases).
 * The mask list (``tests/mask_list/run.py``) gives 15 of 15 cases as
   expected on small GDS pairs. It passes a metal-only change, a via placed
   by the router and a doubled instance, and fails on Activ moved, GatPoly

@@ -55,10 +55,10 @@ def report():
                    for bit in range(2))
 
 
-def run_case(folder, name, chains, expect):
+def run_case(folder, name, chains, expect, extra=()):
     case = folder / name
     case.mkdir(parents=True, exist_ok=True)
-    (case / "tiny.v").write_text(netlist(chains))
+    (case / "tiny.v").write_text(netlist(chains, extra))
     (case / "scan_chains.rpt").write_text(report())
     result = subprocess.run([sys.executable, str(ROOT / "scripts/scan_shift.py"), "--simulator", os.environ["CHECK_SIM"],
                              "--top", "tiny", "--netlist", str(case / "tiny.v"), "--models", *map(str, MODELS),
@@ -100,6 +100,9 @@ def main():
         ("broken", broken, "chain 0: broken after 3 flops"),
         ("long", long, "chain 1: 6 flops, the stitching report says 5"),
         ("deaf", deaf, "chain 1: never shows the pattern"),
+        # a spare flop left out of the chains, clocked and enabled like the rest
+        ("outside", whole(), "scan flops are in no chain",
+         (" wire spare_q;", flop("spare_c00r00_flop", "1'b0", "spare_q"))),
     ]
     results = [run_case(folder, *case) for case in cases]
     print(f"scan_shift test: {sum(results)} of {len(results)} cases as expected")
