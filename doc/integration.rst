@@ -710,7 +710,13 @@ Its 12 SDCs read back cleanly, its abstract passed both its own check and
 the drop-in check, and its timing model was within 5 ps of the level at
 every corner. In run R17 ``make handoff`` built all three designs from a clean
 checkout after ``make signoff``, 132 files of 1,001 MB in 3 min 43 s, with
-the same results.
+the same results. In run R20 ``make -k handoff`` built all five designs from a
+clean checkout after ``make signoff``, 223 files of 1.6 GB in 392 s. The
+frozen, changed and grade designs came out with the same results and are
+the 132 files of ``MANIFEST.txt``. B0 and B1 wrote every file but the
+slow-corner timing model and ``unit_views.txt`` (see Not checked), with
+their SDCs read back cleanly and their abstracts passing the LEF and
+drop-in checks.
 
 The block as a hard macro
 -------------------------

@@ -85,6 +85,9 @@ R18    17a2f72  top b0     sign-off   +0.709  0      +0.094  \-        0      24
 R19    17a2f72  pipe b1    sign-off   +0.443  0      +0.098  \-        0      249,652     metal only, 11 spares,
                                                                                           PASS
 R19    17a2f72  top b1     sign-off   +0.709  0      +0.094  \-        0      244,251     B0's top, PASS
+R20    454d814  all ten    release    \-      0      \-      \-        0      \-          release 1.2, PASS on
+                                                                                          all ten; layouts as
+                                                                                          R17, R18, R19
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -109,3 +112,4 @@ Records
 * ``r17_release.rst``: release 1.1, the released designs and the grade from a clean checkout.
 * ``r18_revb0.rst``: revision B0, the spare clusters, trial and closure.
 * ``r19_revb1.rst``: revision B1, the alpha change made in metal from B0's spares.
+* ``r20_release.rst``: release 1.2, all ten configurations from a clean checkout.
