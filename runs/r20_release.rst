@@ -66,8 +66,13 @@ level, and of the ``pix_*`` inputs 4.0 ps lower, against the bound of 5 ps,
 so B0's and B1's slow models and ``unit_views.txt`` are not handed off and
 ``make handoff`` ends with an error. The model is pessimistic on these
 paths, and it lumps each input's wire into the pin capacitance, which a
-ramp at the pin does not see. The first B0 layout of run R18 gave 6.4 ps.
-No change was made for it.
+ramp at the pin does not see. The ``frag_*`` pins lie on the die's west and
+east edges and their input buffers in the spine, on average 711 um of
+Manhattan distance away in B0 and up to 1,066 um (654 um and 1,034 um in
+the released changed top, whose model kept 4.4 ps). The first B0 layout of
+run R18 gave 6.4 ps. The writer has no setting for its slew tables, so a
+fix would move the input buffers to the pins and lay out B0's top again,
+which this release did not do.
 
 Extra rules
 -----------
