@@ -101,7 +101,7 @@ top_GDS_INPUTS = flow/common/pin_shapes.py $(BUILD)/tmu_pipe/final.gds
 # The sources are the "files" and "inc" lists of a level's JSON file.
 json_list = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2], [])))' $(1) $(2)))
 
-LAYOUT_INPUTS = $(addprefix flow/common/,kit.mk platform.mk tracks.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl)
+LAYOUT_INPUTS = $(addprefix flow/common/,kit.mk platform.mk tracks.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl port_nets.tcl)
 
 stage_time = /usr/bin/time -f '%e s' -o
 

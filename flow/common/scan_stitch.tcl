@@ -5,6 +5,8 @@
 # columns of alternating direction, so that both of its ends lie near the
 # pins on the east edge.
 
+source $::env(PROJECT_DIR)/flow/common/port_nets.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
@@ -120,7 +122,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   # scan_in and scan_out each get a buffer of their own, since the flow has
   # buffered the ports before the chains exist and the last Q also feeds logic
   set bit [expr { $first + $chain }]
-  set previous [port_buffer $block [[$block findBTerm "scan_in\[$bit\]"] getNet] \
+  set previous [port_buffer $block [port_core_net [$block findBTerm "scan_in\[$bit\]"]] \
     "scan_in_buffer_$bit" "scan_in_net_$bit" [lindex $order 0 0]]
   foreach flop $order {
     set inst [lindex $flop 0]
@@ -128,12 +130,22 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     set previous [pin_net $inst Q]
   }
 
-  # scan_out takes the last Q in place of the constant that the RTL drives
+  # scan_out takes the last Q in place of the constant that the RTL drives,
+  # at the port or, where the port has a port buffer, at that buffer's input
   set port [$block findBTerm "scan_out\[$bit\]"]
-  set old [[$port getNet] getName]
-  set driver [[$port getNet] getFirstOutput]
-  $port disconnect
-  $port connect [port_buffer $block $previous "scan_out_buffer_$bit" "scan_out_net_$bit" [lindex $order end 0]]
+  set sink $port
+  set buffer [port_buffer_of $port]
+  if { $buffer != "NULL" } {
+    set sink [$buffer findITerm A]
+    $buffer setDoNotTouch 0
+  }
+  set old [[$sink getNet] getName]
+  set driver [[$sink getNet] getFirstOutput]
+  $sink disconnect
+  $sink connect [port_buffer $block $previous "scan_out_buffer_$bit" "scan_out_net_$bit" [lindex $order end 0]]
+  if { $buffer != "NULL" } {
+    $buffer setDoNotTouch 1
+  }
   if { $driver != "NULL" } {
     remove_dead [$driver getInst]
   }

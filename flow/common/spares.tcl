@@ -106,7 +106,15 @@ for { set column 0 } { $column < $columns } { incr column } {
         }
       }
     }
-    if { [llength $points] < $::env(SPARE_MIN_OPEN) * $samples_per_tile } {
+    # A tile that the core's edge cuts is judged on its whole area, or with
+    # SPARE_EDGE_TILES = 1 on its part inside the core, so that the end of a
+    # channel at the die's edge gets a cluster for the cells placed there.
+    set samples $samples_per_tile
+    if { [info exists ::env(SPARE_EDGE_TILES)] && $::env(SPARE_EDGE_TILES) } {
+      set samples [expr { int(ceil(double(min($x0 + $pitch, [$core xMax]) - $x0 - $step / 2) / $step))
+                        * int(ceil(double(min($y0 + $pitch, [$core yMax]) - $y0 - $step / 2) / $step)) }]
+    }
+    if { [llength $points] == 0 || [llength $points] < $::env(SPARE_MIN_OPEN) * $samples } {
       continue
     }
 
@@ -138,8 +146,10 @@ if { [llength $sites] == 0 } {
 }
 
 # nets every cluster needs
-set clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
+# on the core side of a port buffer, where the top has one
+source $::env(PROJECT_DIR)/flow/common/port_nets.tcl
+set clock [port_core_net [$block findBTerm $::env(SPARE_CLOCK)]]
+set scan_enable [port_core_net [$block findBTerm scan_en]]
 if { $clock == "NULL" || $scan_enable == "NULL" } {
   utl::error FLW 921 "spares: no net on the clock or scan_en port"
 }

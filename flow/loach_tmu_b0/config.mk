@@ -13,3 +13,18 @@ export SPARE_PITCH = 105
 export SPARE_CLEARANCE = 5
 export SPARE_MIN_OPEN = 0.2
 export SPARE_CLOCK = clk
+# the east channel's end, a tile cut by the core's edge, holds the port
+# buffers of the pixel pins and gets a cluster of its own
+export SPARE_EDGE_TILES = 1
+
+# A buffer at the pin of every signal port but the clock, fixed within
+# PORT_BUFFER_REACH um of its pin after the power grid and before global
+# placement, in place of the flow's own port buffers, which placement pulls
+# to the logic. The long wire from a pin group to the logic then lies behind
+# the buffer, and the top's timing model counts it.
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/loach_tmu_b0/port_buffers.tcl
+export DONT_BUFFER_PORTS = 1
+export PORT_BUFFER_SKIP = clk
+export PORT_BUFFER_INPUT = sg13g2_buf_2
+export PORT_BUFFER_OUTPUT = sg13g2_buf_4
+export PORT_BUFFER_REACH = 100
