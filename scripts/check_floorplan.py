@@ -179,7 +179,9 @@ def read_def(path):
             local = transform(tuple(int(value) for value in shape.groups()[1:]), place[4])
             x, y = int(place[2]), int(place[3])
             rect = tuple(value / unit for value in (local[0] + x, local[1] + y, local[2] + x, local[3] + y))
-        pins[name] = {"use": use[1] if use else "SIGNAL", "layer": shape[1] if shape else None, "rect": rect}
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", part)
+        pins[name] = {"use": use[1] if use else "SIGNAL", "layer": shape[1] if shape else None, "rect": rect,
+                      "direction": direction[1] if direction else None}
 
     blockages = []
     keepouts = []
@@ -447,7 +449,8 @@ def spare_settings(settings, pitch=None):
     if not pitch:
         return None
     return {"pitch": float(pitch), "clearance": float(settings.get("SPARE_CLEARANCE", "5")),
-            "open": float(settings.get("SPARE_MIN_OPEN", "0.2")), "clock": settings.get("SPARE_CLOCK", "clk")}
+            "open": float(settings.get("SPARE_MIN_OPEN", "0.2")), "clock": settings.get("SPARE_CLOCK", "clk"),
+            "edge_tiles": settings.get("SPARE_EDGE_TILES", "0").strip() == "1"}
 
 
 def overlaps(first, second):
@@ -488,7 +491,10 @@ def open_tiles(layout, closed, core, spares):
             x0, y0 = core[0] + column * pitch, core[1] + row * pitch
             xs = range(x0 + grid // 2, min(x0 + pitch, core[2]), grid)
             ys = range(y0 + grid // 2, min(y0 + pitch, core[3]), grid)
-            if sum(is_open(x, y) for x in xs for y in ys) >= needed:
+            # a tile cut by the core's edge counts its part inside the core where the level says so
+            wanted = spares["open"] * len(xs) * len(ys) if spares["edge_tiles"] else needed
+            found = sum(is_open(x, y) for x in xs for y in ys)
+            if found and found >= wanted:
                 tiles.add(f"c{column:02d}r{row:02d}")
     return tiles
 
@@ -638,6 +644,65 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
                "from scan_en" + (f", not {faults[0]}" if faults else ""), bool(flops) and not faults)
 
 
+def port_buffer_settings(settings):
+    reach = settings.get("PORT_BUFFER_REACH")
+    if not reach:
+        return None
+    return {"reach": float(reach), "skip": settings.get("PORT_BUFFER_SKIP", "clk").split()}
+
+
+def check_port_buffers(report, layout, masters, lef_pins, buffers):
+    """One buffer at the pin of every signal port but the skipped ones: an input's only load, an output's only
+    driver, fixed, its centre within the reach of the pin's centre (Manhattan)."""
+    components, nets, die = layout["components"], layout["nets"], layout["die"]
+    net_of = {pin: net for net, pins in nets.items() for pin in pins}
+    ports = sorted(name for name, pin in layout["pins"].items()
+                   if pin["use"] == "SIGNAL" and name not in buffers["skip"])
+    faults, unfixed, far = [], [], []
+    groups = {}
+    for port in ports:
+        pin = layout["pins"][port]
+        net = net_of.get(("PIN", port))
+        others = [entry for entry in nets.get(net, []) if entry != ("PIN", port)]
+        wanted = {"INPUT": ("A", "INPUT"), "OUTPUT": ("X", "OUTPUT")}.get(pin["direction"])
+        if wanted is None:
+            faults.append(f"{port} is {pin['direction']}")
+            continue
+        if len(others) != 1:
+            faults.append(f"{port} has {len(others)} connections")
+            continue
+        inst, inst_pin = others[0]
+        part = components.get(inst)
+        if part is None or not re.fullmatch(r"sg13g2_buf_\d+", part[0]) or inst_pin != wanted[0] \
+                or lef_pins.get(part[0], {}).get(inst_pin) != wanted[1]:
+            faults.append(f"{port} on {inst} {inst_pin}" + (f" ({part[0]})" if part else ""))
+            continue
+        if part[1] != "FIXED":
+            unfixed.append(f"{inst} {part[1]}")
+        if part[2] is None or pin["rect"] is None:
+            far.append((math.inf, port, inst))
+            continue
+        box = bbox(part, masters)
+        px, py = (pin["rect"][0] + pin["rect"][2]) / 2, (pin["rect"][1] + pin["rect"][3]) / 2
+        distance = abs((box[0] + box[2]) / 2 - px) + abs((box[1] + box[3]) / 2 - py)
+        far.append((distance, port, inst))
+        edge = next((side for side in ("west", "east", "south", "north") if on_edge(pin["rect"], die, side)), "inside")
+        count, farthest = groups.get(edge, (0, 0.0))
+        groups[edge] = (count + 1, max(farthest, distance))
+    buffered = len(ports) - len(faults)
+    report.row("top", "port buffers", f"{buffered} of {len(ports)}",
+               "one a port, but " + ", ".join(buffers["skip"]) + (f", not {faults[0]}" if faults else ""),
+               bool(ports) and not faults)
+    report.row("top", "port buffers fixed", f"{buffered - len(unfixed)} of {buffered}",
+               "all" + (f", not {unfixed[0]}" if unfixed else ""), buffered > 0 and not unfixed)
+    distance, port, inst = max(far, default=(math.inf, None, None))
+    report.row("top", "port buffer farthest from its pin", f"{distance:.1f} um",
+               f"<= {buffers['reach']:g}, Manhattan" + (f", not {inst} of {port}" if distance > buffers["reach"] else ""),
+               bool(far) and distance <= buffers["reach"])
+    for edge, (count, farthest) in sorted(groups.items()):
+        report.note("top", f"port buffers on the {edge} edge, farthest", f"{count}, {farthest:.1f} um")
+
+
 def check_spare_utilization(report, layout, settings, masters):
     # The specification binds the routed database. A placed one is held to
     # the same figure, so that a partition short of it is caught before routing.
@@ -670,7 +735,8 @@ def main():
     lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", KIT / f"sg13g2_sram/lef/{SRAM}.lef"]
     pipe_spares = spare_settings(pipe_settings, args.spare_pitch)
     top_spares = spare_settings(top_settings, args.spare_pitch)
-    lef_pins = read_lef_pins(lefs[0]) if pipe_spares or top_spares else {}
+    top_buffers = port_buffer_settings(top_settings)
+    lef_pins = read_lef_pins(lefs[0]) if pipe_spares or top_spares or top_buffers else {}
     if args.pipe_def:
         layout, masters = read_def(args.pipe_def), read_lef_sizes(*lefs)
         check_pipe_layout(report, layout, pipe_settings, masters)
@@ -689,6 +755,8 @@ def main():
             first = int(top_settings.get("SCAN_FIRST_CHAIN", "0"))
             chains = trace_chains(layout, masters, first, int(top_settings.get("SCAN_CHAINS", "8")))[2]
             check_spares(report, "top", layout, top_settings, masters, lef_pins, top_spares, chains)
+        if top_buffers:
+            check_port_buffers(report, layout, masters, lef_pins, top_buffers)
     else:
         report.note("top", "layout", "no DEF given")
 

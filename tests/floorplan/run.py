@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """The floorplan check must fail on a partition outline, a pin or a bank that breaks its rule, and with --spares on
-revision B0's layouts with a spare cluster that breaks its rule."""
+revision B0's layouts with a spare cluster or a port buffer that breaks its rule, and on the released changed top,
+whose ports have no buffer at their pins."""
 
 import argparse
 import re
@@ -68,8 +69,18 @@ def drop_cells(text, pattern):
 
 
 def move_cell(text, name, x, y):
-    return re.sub(rf"^(\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+PLACED\s+)\(\s*-?\d+\s+-?\d+\s*\)",
+    return re.sub(rf"^(\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+)\(\s*-?\d+\s+-?\d+\s*\)",
                   lambda found: f"{found[1]}( {x} {y} )", text, count=1, flags=re.M)
+
+
+def cell_place(text, name):
+    found = re.search(rf"^\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    return int(found[1]), int(found[2])
+
+
+def unfix_cell(text, name):
+    return re.sub(rf"^(\s*-\s+{re.escape(name)}\s+\S+\s+\+\s+)FIXED(\s)", lambda found: f"{found[1]}PLACED{found[2]}",
+                  text, count=1, flags=re.M)
 
 
 def in_halo(text):
@@ -83,7 +94,7 @@ def spare_cases(arguments, folder):
     """Revision B0 as laid out, then copies with one fault each."""
     failures = 0
     pipe_config, top_config = ROOT / "flow/tmu_pipe_b0/config.mk", ROOT / "flow/loach_tmu_b0/config.mk"
-    for path in (arguments.pipe_def, arguments.top_def, arguments.pipe_lef):
+    for path in (arguments.pipe_def, arguments.top_def, arguments.pipe_lef, arguments.released_top_def):
         if not Path(path).exists():
             print(f"{path} is missing")
             return 1
@@ -96,7 +107,7 @@ def spare_cases(arguments, folder):
 
     good = check(arguments.pipe_def, arguments.top_def)
     print("revision B0 as laid out:")
-    print("\n".join(line for line in good.stdout.splitlines() if re.search(r"spare|cluster|keep-outs", line)))
+    print("\n".join(line for line in good.stdout.splitlines() if re.search(r"spare|cluster|keep-outs|port buffer", line)))
     if good.returncode != 0:
         print("\n".join(failing_rows(good)))
         print("the check failed revision B0 as laid out")
@@ -126,6 +137,17 @@ def spare_cases(arguments, folder):
     cases.append((f"top spare_{top_tag}_inv in a partition halo", move_cell(top, f"spare_{top_tag}_inv", *in_halo(top)),
                   "top", "spares in blocks and halos"))
 
+    # port buffers: the released changed top, which has only the flow's own
+    # port buffers, placed by global placement; a buffer of B0 moved 150 um
+    # east of its place; a buffer left movable; a second load on a port
+    cases.append(("released changed top", Path(arguments.released_top_def).read_text(), "top", "port buffer farthest from its pin"))
+    buffer = "port_buffer_frag_data_0"
+    x, y = cell_place(top, buffer)
+    cases.append((f"{buffer} moved 150 um east", move_cell(top, buffer, x + 150000, y), "top", "port buffer farthest from its pin"))
+    cases.append((f"{buffer} placed, not fixed", unfix_cell(top, buffer), "top", "port buffers fixed"))
+    cases.append((f"spare_{top_tag}_inv A on port frag_valid",
+                  put_pin(take_pin(top, f"spare_{top_tag}_inv", "A"), "frag_valid", f"spare_{top_tag}_inv", "A"), "top", "port buffers"))
+
     for label, text, level, row in cases:
         path = folder / (re.sub(r"\W+", "_", label) + ".def")
         path.write_text(text)
@@ -146,6 +168,8 @@ def main():
     parser.add_argument("--pipe-def", default=ROOT / "build/tmu_pipe_b0/gpl.def")
     parser.add_argument("--top-def", default=ROOT / "build/loach_tmu_b0/place.def")
     parser.add_argument("--pipe-lef", default=ROOT / "build/tmu_pipe_b0/tmu_pipe.lef")
+    parser.add_argument("--released-top-def", default=ROOT / "build/loach_tmu/place.def",
+                        help="the released changed top as placed, whose layout is the released top's")
     arguments = parser.parse_args()
 
     failures = 0
