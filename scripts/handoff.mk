@@ -71,6 +71,9 @@ b0_FLAT ?= $(BUILD)/checks/b0/flat_timing.txt
 b0_FLAT_SESSIONS ?= $(BUILD)/checks/b0/final/flat_timing
 b0_DROPIN = eco
 b0_SPARES = yes
+# its ports are buffered at their pins, so its model is held to the level
+# with the driving cells as well (run R21)
+b0_BIND_DRIVEN = yes
 
 # revision B1, the metal-only change of B0
 b1_pipe_DIR = $(BUILD)/tmu_pipe_b1
@@ -83,6 +86,7 @@ b1_FLAT ?= $(BUILD)/checks/b1/flat_timing.txt
 b1_FLAT_SESSIONS ?= $(BUILD)/checks/b1/final/flat_timing
 b1_DROPIN = eco
 b1_SPARES = yes
+b1_BIND_DRIVEN = yes
 
 # B1's layers that differ from B0's, from the mask list of revb/masks.mk,
 # which is read after this file, so its paths are spelled out here
@@ -229,7 +233,8 @@ $(HANDOFF_WORK)/$(1)/unit/$(2)/unit_timing.txt: $(HANDOFF_WORK)/$(1)/unit/$(2)/l
 	  --libs $$($(1)_unit_$(2)_LIBS) --netlist $(HANDOFF)/$(1)/loach_tmu/loach_tmu.v \
 	  --spef $(HANDOFF)/$(1)/loach_tmu/loach_tmu_$(2).spef --sdc $(HANDOFF)/$(1)/loach_tmu/loach_tmu.func.$(2).sdc \
 	  --report $($(1)_top_SIGNOFF)/report.json --signoff-corner $(signoff_corner_$(2)) --mode func \
-	  --group $(UNIT_GROUPS) --bound $(UNIT_BOUND) --out $$(@D)/timing > $$@.log 2>&1 || { cat $$@.log; exit 1; }
+	  --group $(UNIT_GROUPS) --bound $(UNIT_BOUND) $(if $($(1)_BIND_DRIVEN),--bind-driven) \
+	  --out $$(@D)/timing > $$@.log 2>&1 || { cat $$@.log; exit 1; }
 	cp $$(@D)/timing/unit_timing.txt $$@
 
 $(HANDOFF)/$(1)/loach_tmu/loach_tmu_$(2).lib: $(HANDOFF_WORK)/$(1)/unit/$(2)/unit_timing.txt

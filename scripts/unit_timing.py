@@ -189,6 +189,8 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--group", nargs="+", required=True, help="NAME=PATTERN of a port group")
     parser.add_argument("--bound", type=float, required=True, help="largest slack difference, ns")
+    parser.add_argument("--bind-driven", action="store_true",
+                        help="bound the inputs with the driving cells too, for a level whose ports are buffered at their pins")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -281,7 +283,7 @@ def main():
                     continue
                 label = f"{group} {direction}s {'setup' if delay == 'max' else 'hold'}"
                 # an output's timing does not depend on the inputs' drive
-                driven = difference(key, model, level, label, direction == "output")
+                driven = difference(key, model, level, label, direction == "output" or args.bind_driven)
                 ramp = difference(key, model_ramp, level_ramp, f"{label} at the level's slews", True)
                 rows.append((label, level[key], model[key], driven, ramp))
 
@@ -296,10 +298,15 @@ def main():
     for label, theirs, ours, driven, ramp in rows:
         out.append(f"{label:<24} {number(theirs)} {number(ours)} {picos(driven)} {picos(ramp)}")
     worst = max(abs(row[4]) for row in rows if row[4] is not None)
-    out += ["", f"Largest difference at the level's slews: {worst * 1000:.1f} ps; bound {args.bound * 1000:.0f} ps,",
-            "also for outputs with the driving cells. Inputs with the driving cells are not bound, since the",
-            "model lumps each port's wire into its pin capacitance.", "",
-            "The level's worst output slacks against sign-off's own:"]
+    driven_worst = max(abs(row[3]) for row in rows if row[3] is not None)
+    out += ["", f"Largest difference at the level's slews: {worst * 1000:.1f} ps; bound {args.bound * 1000:.0f} ps,"]
+    if args.bind_driven:
+        out += [f"also with the driving cells, where the largest is {driven_worst * 1000:.1f} ps: the level buffers its",
+                "ports at their pins, so the model's pin capacitance holds no long wire."]
+    else:
+        out += ["also for outputs with the driving cells. Inputs with the driving cells are not bound, since the",
+                f"model lumps each port's wire into its pin capacitance; the largest with them is {driven_worst * 1000:.1f} ps."]
+    out += ["", "The level's worst output slacks against sign-off's own:"]
     for item, ours, signed in anchors:
         out.append(f"{item:<14} {ours:9.4f} ns, sign-off {signed:.5g} ns")
     out.append("")

@@ -193,6 +193,21 @@ def shift_arc(text, pin, timing_type, shift):
     return text[:start] + "timing()".join(arcs) + text[stop:]
 
 
+def raise_capacitance(text, pin, extra):
+    """The pin's capacitances raised by extra pF, as a model that lumps a long wire into the pin would have them."""
+    start = text.index(f'pin("{pin}")')
+    stop = text.find("pin(", start + 1)
+    stop = len(text) if stop < 0 else stop
+
+    def raised(match):
+        return f"{match.group(1)}{float(match.group(2)) + extra:.6f}"
+
+    block = re.sub(r"(\b(?:rise_|fall_)?capacitance\s*:\s*)([0-9.eE+-]+)", raised, text[start:stop])
+    block = re.sub(r"(\b(?:rise_|fall_)capacitance_range\s*\()([0-9.eE+-]+)", raised, block)
+    block = re.sub(r"(\b(?:rise_|fall_)capacitance_range\s*\([0-9.eE+-]+,\s*)([0-9.eE+-]+)", raised, block)
+    return text[:start] + block + text[stop:]
+
+
 def judge(name, result, expect, verdict):
     output = result.stdout + result.stderr
     if expect is None:
@@ -267,14 +282,20 @@ def lib_cases(folder):
                      "text": f"{float(figures['output_hold']):.5g} ns (at least 0), capture_q/Q to q"}]}}}
 
     own = (folder / "own.lib").read_text()
+    # A pin 0.1 pF heavier only slows the driving cell: free without
+    # --bind-driven, and a failure of the driven input rows with it.
+    heavy = raise_capacitance(own, "d", 0.1)
     cases = [
-        ("own", own, report(), None),
-        ("setup_arc_late", shift_arc(own, "d", "setup_rising", 0.05), report(), "d inputs setup at the level's slews"),
-        ("output_arc_late", shift_arc(own, "q", "rising_edge", 0.05), report(), "q outputs setup"),
-        ("other_signoff_run", own, report(0.02), "is not sign-off's"),
+        ("own", own, report(), None, []),
+        ("own_bound", own, report(), None, ["--bind-driven"]),
+        ("setup_arc_late", shift_arc(own, "d", "setup_rising", 0.05), report(), "d inputs setup at the level's slews", []),
+        ("output_arc_late", shift_arc(own, "q", "rising_edge", 0.05), report(), "q outputs setup", []),
+        ("other_signoff_run", own, report(0.02), "is not sign-off's", []),
+        ("heavy_pin_free", heavy, report(), None, []),
+        ("heavy_pin_bound", heavy, report(), "FAIL: d inputs setup: model", ["--bind-driven"]),
     ]
     results = []
-    for name, model, signoff, expect in cases:
+    for name, model, signoff, expect, flags in cases:
         case = folder / name
         case.mkdir(exist_ok=True)
         (case / "tiny.lib").write_text(model)
@@ -286,7 +307,7 @@ def lib_cases(folder):
                                  "--netlist", str(folder / "tiny.v"), "--spef", str(folder / "tiny.spef"),
                                  "--sdc", str(folder / "tiny.sdc"), "--report", str(case / "report.json"),
                                  "--signoff-corner", "slow", "--group", "d=d", "q=q", "--bound", "0.005",
-                                 "--out", str(case / "out")], capture_output=True, text=True, timeout=300)
+                                 "--out", str(case / "out")] + flags, capture_output=True, text=True, timeout=300)
         results.append(judge(name, result, expect, "lib"))
     return results
 
