@@ -46,19 +46,19 @@ loach_tmu_b0,bench_held_fragments,64
 loach_tmu_b0,bench_hit_latency_cycles,17
 loach_tmu_b0,bench_hit_pixels_per_cycle,2
 loach_tmu_b0,bench_throttled_pixels_per_cycle,1.75
-loach_tmu_b0,cell_area_um2,244251
+loach_tmu_b0,cell_area_um2,243228
 loach_tmu_b0,core_area_um2,3.64209e+06
 loach_tmu_b0,die_area_um2,3.72704e+06
 loach_tmu_b0,excepted_endpoints,1224
 loach_tmu_b0,exceptions,8
-loach_tmu_b0,hold_slack_ns,0.093521
+loach_tmu_b0,hold_slack_ns,0.046562
 loach_tmu_b0,max_delays_ns,37.299
 loach_tmu_b0,period_ns,7.299
-loach_tmu_b0,power_mw,53.5721
-loach_tmu_b0,setup_slack_ns,0.708715
+loach_tmu_b0,power_mw,53.6998
+loach_tmu_b0,setup_slack_ns,0.926892
 loach_tmu_b0,synth_cells,6382
-loach_tmu_b0,timed_endpoints,13437
-loach_tmu_b0,wire_length_um,1.47627e+06
+loach_tmu_b0,timed_endpoints,13439
+loach_tmu_b0,wire_length_um,1.47593e+06
 loach_tmu_b1,bench_fill_next_hit_cycles,2
 loach_tmu_b1,bench_fill_to_pixel_north_cycles,12
 loach_tmu_b1,bench_fill_to_pixel_south_cycles,13
@@ -66,19 +66,19 @@ loach_tmu_b1,bench_held_fragments,64
 loach_tmu_b1,bench_hit_latency_cycles,17
 loach_tmu_b1,bench_hit_pixels_per_cycle,2
 loach_tmu_b1,bench_throttled_pixels_per_cycle,1.75
-loach_tmu_b1,cell_area_um2,244251
+loach_tmu_b1,cell_area_um2,243228
 loach_tmu_b1,core_area_um2,3.64209e+06
 loach_tmu_b1,die_area_um2,3.72704e+06
 loach_tmu_b1,excepted_endpoints,1224
 loach_tmu_b1,exceptions,8
-loach_tmu_b1,hold_slack_ns,0.093521
+loach_tmu_b1,hold_slack_ns,0.046562
 loach_tmu_b1,max_delays_ns,37.299
 loach_tmu_b1,period_ns,7.299
-loach_tmu_b1,power_mw,53.594
-loach_tmu_b1,setup_slack_ns,0.708715
+loach_tmu_b1,power_mw,53.7218
+loach_tmu_b1,setup_slack_ns,0.926892
 loach_tmu_b1,synth_cells,6382
-loach_tmu_b1,timed_endpoints,13437
-loach_tmu_b1,wire_length_um,1.47627e+06
+loach_tmu_b1,timed_endpoints,13439
+loach_tmu_b1,wire_length_um,1.47593e+06
 loach_tmu_eco,bench_fill_next_hit_cycles,2
 loach_tmu_eco,bench_fill_to_pixel_north_cycles,12
 loach_tmu_eco,bench_fill_to_pixel_south_cycles,13
