@@ -74,6 +74,12 @@ run R18 gave 6.4 ps. The writer has no setting for its slew tables, so a
 fix would move the input buffers to the pins and lay out B0's top again,
 which this release did not do.
 
+Correction (run R21): the ``frag_*`` pins lie on the west edge alone, at
+the west channel's end (``flow/loach_tmu/pins.tcl``), and the east edge
+holds the ``pix_*`` pins. Their first cells were the stock flow's port
+buffers, which global placement had put anywhere between the pins and the
+spine. Run R21 measures these distances with ``scripts/port_wires.py``.
+
 Extra rules
 -----------
 

@@ -88,6 +88,13 @@ R19    17a2f72  top b1     sign-off   +0.709  0      +0.094  \-        0      24
 R20    454d814  all ten    release    \-      0      \-      \-        0      \-          release 1.2, PASS on
                                                                                           all ten; layouts as
                                                                                           R17, R18, R19
+R21    5c6f473  top b0     placement  +0.532  0      +0.125  \-        \-     \-          port buffers; edge
+       before                                                                             tile of the east
+                                                                                          channel needs a cluster
+R21    0b86fec  top b0     sign-off   +0.927  0      +0.047  \-        0      243,228     port buffers, PASS;
+                                                                                          models within 5 ps
+                                                                                          with the driving cell
+R21    0b86fec  top b1     sign-off   +0.927  0      +0.047  \-        0      243,228     B0's top, PASS
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -113,3 +120,4 @@ Records
 * ``r18_revb0.rst``: revision B0, the spare clusters, trial and closure.
 * ``r19_revb1.rst``: revision B1, the alpha change made in metal from B0's spares.
 * ``r20_release.rst``: release 1.2, all ten configurations from a clean checkout.
+* ``r21_port_buffers.rst``: buffers at the pins of revision B0's top, trial and closure.
