@@ -329,7 +329,8 @@ The plan of revision B and its locked limits were worked through in the
 same way before B0 was laid out, and the plan was fixed as the table
 states. The *Loach-TMU specification*, section Revision B: spare cells and
 a metal-only change, describes both revisions as built. Runs R18 and R19
-make and sign off B0 and B1.
+make and sign off B0 and B1, and run R21 lays out B0's top again with
+buffers at its pins (RB-6), which the plan did not foresee.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +439,27 @@ make and sign off B0 and B1.
        farthest gate 178 um from its register and loads. Through the new
        gates setup keeps +5.043 ns and hold +0.233 ns on the flow's
        extraction, and the slack check of ``tmu_pipe_b1`` passes (run R19).
+   * - RB-6
+     - Found by the hand-off of run R20, not in the plan: B0's top took the
+       stock flow's port buffers, which global placement pulled into the
+       spine, so each ``frag_*`` pin drove up to 1,064 um of wire to its
+       first cell. The unit model lumps that wire into the pin's
+       capacitance, and the slow model read the ``frag_*`` input hold
+       6.0 ps below the level with ramps (bound 5 ps) and 30 ps apart with
+       the driving cell, so B0's and B1's slow models were withheld.
+     - major
+     - A flow step of B0's top fixes one buffer within 100 um of the pin of
+       every signal port but ``clk``, as the port's only load or driver,
+       before global placement, and B1's top is made again on it. The
+       specification derives the bound from the free rows at each pin
+       group.
+     - The floorplan check's port buffer rows on B0's placed top, seen to
+       fail on the released changed top and on three bad copies of B0's;
+       the unit model check of ``make handoff-b0`` and ``handoff-b1`` at
+       every corner, with the driving cell bound too (``--bind-driven``).
+     - covered: 446 buffers, the farthest 60.3 um from its pin; the models
+       of B0 and B1 within 4.1 ps of the level at every corner, with ramps
+       and with the driving cell, and both hand-offs complete (run R21).
 
 These cases were worked through revision B without finding a fault. A MUX2
 with A1 on the tie and S on the control gives zero exactly when the error

@@ -517,7 +517,8 @@ The drop-in check of ``make handoff`` finds each unit abstract equal to the
 released changed design's in outline, origin, 449 pins with 537 shapes,
 directions, uses and obstructions, and sign-off's frozen table holds B0's
 top to the released changed top's ports, pin shapes, pin order and outline
-(run R18). B1's top is B0's top as routed, with B1's partition inside.
+(runs R18 and R21). B1's top is B0's top as routed, with B1's partition
+inside.
 
 In B1 a pixel whose error bit is set leaves the unit with its alpha byte,
 ``pix_data[31:24]``, at zero. R, G, B, ``pix_err`` and every other output
@@ -532,32 +533,41 @@ wiring of 26 nets, and their figures at the chip's boundary are equal.
 
 ==========================================  ===================  ===================  ===================
 Figure                                      Released changed     Revision B0          Revision B1
-                                            design (run R15)     (run R18)            (run R19)
+                                            design (run R15)     (run R21)            (run R21)
 ==========================================  ===================  ===================  ===================
-top setup slack, slow corner                +0.755 ns            +0.709 ns            +0.709 ns
-top hold slack, fast corner                 +0.062 ns            +0.094 ns            +0.094 ns
-power on the workload, typical corner       50.84 mW             53.57 mW             53.59 mW
-static drop, VDD, both levels               0.082%               0.086%               0.086%
+top setup slack, slow corner                +0.755 ns            +0.927 ns            +0.927 ns
+top hold slack, fast corner                 +0.062 ns            +0.047 ns            +0.047 ns
+power on the workload, typical corner       50.84 mW             53.70 mW             53.72 mW
+static drop, VDD, both levels               0.082%               0.093%               0.093%
 ==========================================  ===================  ===================  ===================
 
-B0's top tree brings the edge to the partition pins at 0.786 to 0.916 ns at
+B0's top has a buffer at the pin of every signal port but ``clk``
+(*Loach-TMU specification*, section Port buffers of B0's top): a
+``sg13g2_buf_2`` behind each input pin and a ``sg13g2_buf_4`` ahead of each
+output pin, each within 60.3 um of its pin, so that a pin sees one buffer
+and a few microns of wire. The released designs and the grade keep the
+stock flow's port buffers, which lie up to 1,447 um from their pins in the
+released changed top (run R21). An input of B0 or B1 therefore loads the
+chip's driver with one ``sg13g2_buf_2`` input, and an output's slope is
+that of a ``sg13g2_buf_4``.
+
+B0's top tree brings the edge to the partition pins at 0.796 to 0.904 ns at
 the slow corner, against 0.801 to 0.934 ns in the released design, and the
 mean arrival at the top's registers, from which the outside delays count,
-is 2.029 ns against 1.879 ns (``clock_pins.txt``, run R18). The skew that
-sign-off reads is 0.136 ns among the top's registers and 0.169 ns among
-the partition's. At the fast corner the top's registers' mean is 0.831 ns
+is 1.996 ns against 1.879 ns (``clock_pins.txt``, run R21). The skew that
+sign-off reads is 0.123 ns among the top's registers and 0.169 ns among
+the partition's. At the fast corner the top's registers' mean is 0.834 ns
 against 0.803 ns.
 
 The timing models of B0 and B1 are written and checked as under The block
-as a hard macro, and are equal to each other. With ramps at the inputs they
-differ from the level by at most 1.9 ps at the fast corner and 2.9 ps at
-the typical one. At the slow corner the hold of the ``frag_*`` inputs reads
-6.0 ps less in the model than in the level, and of the ``pix_*`` inputs
-4.0 ps less, over the bound of 5 ps. The model is pessimistic there, but
-the check fails, so ``make handoff`` leaves out B0's and B1's slow models
-and their ``unit_views.txt`` (see Not checked). With the specification's
-driving cell the slow model reads 30.1 ps less setup and 23.2 ps more hold
-at ``frag_*`` than the level.
+as a hard macro, and are equal to each other. Their check binds the inputs
+with the specification's driving cell as well as with ramps, because the
+ports are buffered at their pins. The largest difference from the level
+over all port groups is 4.1 ps at the slow corner, 4.0 ps at the typical
+and 2.1 ps at the fast one, the same with ramps and with the driving cell
+(run R21). The largest input difference with the driving cell is 1.1 ps,
+against 38.2 ps in the released changed design, so the chip needs no hold
+margin beyond the model's at these inputs.
 
 Each revision's hand-off adds a list of the spare cells of each level,
 ``NAME.spares.txt``, written from the routed DEF by
@@ -565,7 +575,7 @@ Each revision's hand-off adds a list of the spare cells of each level,
 and orientation, and each used one with the net that it drives. A gate
 counts as used when an output drives a net, the flop when its D has left
 its cluster's low tie, and a tie when its net reaches more than its own
-cluster's spares. B0 leaves all 432 spares of the partition and all 1,440
+cluster's spares. B0 leaves all 432 spares of the partition and all 1,452
 of the top unused. B1 uses 11 in the partition (six MUX2, two AND2, two
 inverters and one buffer) and leaves 421 there and all of the top's. A
 later metal-only change can take the unused ones, which the floorplan check
@@ -583,7 +593,7 @@ once for each of revisions B0 and B1.
 ``make handoff`` writes them under ``build/handoff/``, the frozen design in
 ``frozen/`` and the changed design in ``eco/``, both from run R14, and the
 grade in ``grade/`` from run R16 and revisions B0 and B1 in ``b0/`` and
-``b1/`` from runs R18 and R19, through the targets ``handoff-frozen``,
+``b1/`` from runs R18, R19 and R21, through the targets ``handoff-frozen``,
 ``handoff-eco``, ``handoff-grade``, ``handoff-b0`` and ``handoff-b1``. Each target builds a missing view
 of the layout through the flow's own rules. Sign-off's netlists and
 parasitics and the flat timing report are taken as they stand, because
@@ -823,13 +833,16 @@ and 0.117 ns at ``scan_in``.
 
 The changed design gives the same differences to 0.1 ps. Only its scan
 ports' setup slack moves, by up to 2 ps, with the partition's views.
+Revisions B0 and B1, whose ports are buffered at their pins, are held to
+5 ps with the driving cell as well (see Revision B).
 
 Not checked
 -----------
 
-* The block's timing model covers ``func`` only, and its inputs are held to
-  the level only when driven by ramps, as described under The block as a
-  hard macro.
+* The block's timing model covers ``func`` only. The inputs of the
+  released designs and of the grade are held to the level only when driven
+  by ramps, as described under The block as a hard macro; those of B0 and
+  B1 with the driving cell too.
 * The SDCs are judged by their read-back and against the constraints that
   sign-off wrote, and the block is not timed again with them here.
 * The partition registers' mean in Clock at the partition pins is the middle
@@ -855,12 +868,6 @@ Not checked
   partition view's own (6.135 ns against 6.623 ns at the slow corner in the
   grade, run R16), so it does not bound the block's clock. Each design is
   signed off at its own period only.
-* The timing models of revisions B0 and B1 at the slow corner are not
-  handed off. Driven by ramps, their ``frag_*`` and ``pix_*`` input holds
-  read 6.0 ps and 4.0 ps less than the level's, over the check's bound of
-  5 ps, so ``make handoff-b0`` and ``handoff-b1`` fail at that check and
-  leave out ``loach_tmu_slow.lib`` and ``unit_views.txt`` (run R18). Their
-  typical and fast models pass.
 * The spare list takes the output pins of the twelve spare cells from a
   table of their masters and is checked only on its own bad inputs and on
   B0's and B1's layouts.

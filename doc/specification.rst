@@ -1046,6 +1046,13 @@ spare share                2 to 3% of the partition's        as B0
 spare flop                 a sink of the clock tree and in   as B0
                            a scan chain, D low, reset
                            inactive
+port buffers (top)         one buffer at the pin of every    B0's
+                           signal port but ``clk``, the
+                           port's only load or driver,
+                           fixed within 100 um of the pin
+unit timing model          within 5 ps of the level at       as B0
+                           every corner, with ramps and
+                           with the driving cell
 partition utilization      at least 56%                      as B0
 start                      synthesis of the changed design   B0's routed databases
 held against B0            \-                                base layers, ports, pins, pin
@@ -1140,7 +1147,11 @@ open area rather than of the tile.
 The tiles of 105 um start at the lower left corner of the core. A tile gets
 one cluster when at least 20% of the points of a 5 um grid over it lie in
 rows outside every block and hard placement blockage, each grown by a
-clearance of 5 um. The hard blockages are the SRAM halos in the partition
+clearance of 5 um. In the partition a tile that the core's edge cuts is
+judged on a whole tile's area. B0's top judges it on its own part inside
+the core (``SPARE_EDGE_TILES``), because the end of the east channel, a
+tile 34 um wide at the core's east edge, holds the pixel pins' port buffers
+and would otherwise lie 97.5 um from the nearest cluster (run R21). The hard blockages are the SRAM halos in the partition
 and the partition halos at the top. The soft blockage that global placement
 keeps around a partition is open to spares, as it is to buffers, or the
 top's channels would get none. The cluster goes to the open point nearest
@@ -1165,23 +1176,89 @@ flop is left free, because clock tree synthesis does not drive a dont-touch
 sink.
 
 A cluster covers 172.37 um2 and leaks 2,211 pW. B0's layouts have these
-clusters (run R18).
+clusters (the partition from run R18, the top from run R21).
 
 ==============  ========  =====  ==========  =========  ==============  =============
 Level           Clusters  Cells  Area (um2)  Share      Farthest logic  Leakage (nW)
                                                         cell
 ==============  ========  =====  ==========  =========  ==============  =============
 ``tmu_pipe``    36        432    6,205       2.82%      74.3 um         79.6
-``loach_tmu``   120       1,440  20,684      11.86%     76.0 um         265.3
-unit            264       3,168  45,505      \-         \-              583.7
+``loach_tmu``   121       1,452  20,857      12.29%     75.1 um         267.5
+unit            265       3,180  45,678      \-         \-              585.9
 ==============  ========  =====  ==========  =========  ==============  =============
 
 The share is that of the level's placed cells and binds only the
 partition. The top's own logic fills about an eighth of the spine, and the
 clusters cover the whole spine and both channels. A partition's spares leak
 79.6 nW, which is 2.3% of the released changed partition's leakage of
-3.48 uW and under 0.001% of its power of 10.95 mW. The unit's 583.7 nW is
+3.48 uW and under 0.001% of its power of 10.95 mW. The unit's 585.9 nW is
 about 0.001% of its 50.84 mW (run R15, both at the typical corner).
+
+Port buffers of B0's top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block that hands off a timing model buffers its ports at the pins. The
+model lumps the wire behind each pin into the pin's capacitance, where the
+level sees the wire's resistance as well, so a long wire between a pin and
+its first cell puts the model and the level apart. In the released tops
+and in B0's first layout the stock flow buffered the ports during global
+placement, which pulled each buffer towards the logic in the spine: the
+``frag_*`` pins at the west channel's end drove 697 um of wire on average,
+and up to 1,064 um, to their first cell (run R20's B0, measured in run
+R21). B0's slow-corner model then read the ``frag_*`` input hold 6.0 ps
+below the level with ramps at the pins, over the check's bound of 5 ps, and
+up to 30 ps apart with the specification's driving cell.
+
+B0's top therefore places one buffer at the pin of every signal port but
+``clk``, in a flow step after the pins and the power grid and before global
+placement (``flow/loach_tmu_b0/port_buffers.tcl``). An input port gets a
+``sg13g2_buf_2`` as its only load, whose small input keeps the pin light
+for the driving cell, and an output port a ``sg13g2_buf_4`` as its only
+driver, which drives the 20 fF of the budgets with a sharp edge. The logic
+moves to the buffer's other net, ``port_NAME_core``. Each buffer is placed
+in the free row place nearest its pin, fixed there, and marked dont-touch
+with the port's net, so that placement, repair, the spare step and the
+router see it and nothing else joins the port. ``clk`` stays the root of its
+tree. The reset, ``test_mode``, ``scan_en`` and the scan ports get their
+buffer like every other. The scan stitching and the spare step join their
+logic to a buffered port on the buffer's core side. The stock flow's own
+port buffering is turned off at this level.
+
+The bound of 100 um, pin centre to cell centre (Manhattan), follows from
+the free rows at each pin group. The channel ends bind: each channel has 9
+rows between the partitions' halos, and the 133 ``frag_*`` ports, 132 of
+them inputs, need 320.6 um of row at the west end, or 35.6 um of each row
+from the core's edge, which lies 10.08 um inside the die's. Their buffers
+then reach about 46 um from the edge and up to 15 um above or below their
+pins. The 70 ``pix_*`` ports, 69 of them outputs, need 267.4 um at the east
+end, 29.7 um of each row. The ends of the spine have rows across its whole
+width of 690 um: the 192 ``m_axi_*`` ports need 542.9 um of row and the 51
+clock, reset and scan ports 157.1 um, three rows or fewer over their pins.
+The nearest-place rule therefore keeps every buffer within about 60 um,
+and within 100 um the channel ends hold 9 rows of about 90 um, 2.5 times
+the row that the ``frag_*`` buffers need. The floorplan check holds each
+buffer to the bound.
+
+=============================  ======  =========  ===============
+Pin group                      Ports   Buffers    Farthest buffer
+                                       in / out   (run R21)
+=============================  ======  =========  ===============
+west channel end (``frag_*``)  133     132 / 1    59.2 um
+east channel end (``pix_*``)   70      1 / 69     60.3 um
+north end of the spine         192     135 / 57   24.2 um
+(``m_axi_*``)
+south end of the spine (scan,  51      27 / 24    24.2 um
+reset, test)
+=============================  ======  =========  ===============
+
+The long wire from a pin group to the logic now lies behind the buffer,
+inside the block, where the model's arcs include it. The repair may buffer
+it further; in run R21 it added no repeater there, since a ``sg13g2_buf_2``
+drives the 980 um from the west pins to the spine within the slew and
+capacitance limits. B0's unit model then lies within 4.1 ps of the level at
+every corner and port group, with ramps and with the driving cell alike,
+and the model check binds both for B0 and B1 (section Measured figures).
+The released designs and the grade keep the stock flow's port buffers.
 
 B1's change
 ~~~~~~~~~~~
@@ -1311,9 +1388,9 @@ unchanged, so B1 needs new masks for Metal1 to Metal4 and Via1 to Via3 only.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The figures of B0 come from run R18 and those of B1 from run R19. Both
-levels of each passed every sign-off check, and the clean-checkout run R20
-gave SIGNOFF PASS on all four configurations with ``--release``.
+The figures of B0's partition come from run R18 and those of B1's from run
+R19. The tops of both come from run R21, which laid out B0's top again with
+its port buffers. Every level passed every sign-off check.
 
 .. image:: images/loach_tmu_b0.png
    :width: 600
@@ -1326,7 +1403,7 @@ and in the two channels.
 
 ==================================  ================  ================  ================
 Figure                              Changed design    Revision B0       Revision B1
-                                    (run R15)         (R18)             (R19)
+                                    (run R15)         (R18, top R21)    (R19, top R21)
 ==================================  ================  ================  ================
 ``tmu_pipe`` synthesized cells      11,932            11,932            B0's
 ``tmu_pipe`` routed cells           14,762            15,345            15,345
@@ -1337,12 +1414,15 @@ Figure                              Changed design    Revision B0       Revision
 ``tmu_pipe`` hold, fast (ns)        +0.051            +0.098            +0.098
 ``tmu_pipe`` power (mW)             10.95             11.19             11.20
 ``loach_tmu`` synthesized cells     6,405             6,382             B0's
-``loach_tmu`` routed cells          10,338            12,146            12,146
-``loach_tmu`` spare cells           \-                1,440             1,440, none used
-``loach_tmu`` cell area (um2)       220,125           244,251           244,251
-``loach_tmu`` setup, slow (ns)      +0.755            +0.709            +0.709
-``loach_tmu`` hold, fast (ns)       +0.062            +0.094            +0.094
-unit power (mW)                     50.84             53.57             53.59
+``loach_tmu`` routed cells          10,338            11,812            11,812
+``loach_tmu`` spare cells           \-                1,452             1,452, none used
+``loach_tmu`` port buffers          \-                446               446
+``loach_tmu`` cell area (um2)       220,125           243,228           243,228
+``loach_tmu`` setup, slow (ns)      +0.755            +0.927            +0.927
+``loach_tmu`` hold, fast (ns)       +0.062            +0.047            +0.047
+unit power (mW)                     50.84             53.70             53.72
+unit model, largest difference      4.4 ps, ramps     4.1 ps, ramps     4.1 ps, ramps
+from the level                      only              and driving cell  and driving cell
 changed mask layers                 \-                \-                7
 ==================================  ================  ================  ================
 
@@ -1351,12 +1431,14 @@ partition's routed cells grow by 583 over the released changed partition,
 432 of them spares, and its cell area by 8,001 um2, 6,205 um2 of it spares.
 B1's partition synthesis of the patched RTL, the reference of sign-off's
 equivalence check, has 11,967 cells. Flat timing of either assembly on
-sign-off's netlists and parasitics gives +0.477 ns of setup and +0.094 ns
+sign-off's netlists and parasitics gives +0.477 ns of setup and +0.047 ns
 of hold over both modes and both corners, and the static drops of the two
-levels add to 0.086% on VDD and 0.082% on VSS (``make own-checks
-ASSEMBLY=b0`` and ``b1``). The power of the unit rises by 5.4% over the
-released changed design, 0.24 mW in each partition and the rest in the
-top, whose clusters and buffers add 24,126 um2 of cells.
+levels add to 0.093% on VDD and 0.089% on VSS (``make own-checks
+ASSEMBLY=b0`` and ``b1``, run R21). The power of the unit rises by 5.6%
+over the released changed design, 0.24 mW in each partition and the rest
+in the top, whose clusters and buffers add 23,103 um2 of cells. The top's
+hold binds at ``m_axi_rdata[0]`` into ``u_fill_bus.north_q[0]``, whose
+input buffer and register both sit at the north end of the spine.
 
 Building revision B
 ~~~~~~~~~~~~~~~~~~~
@@ -1368,7 +1450,10 @@ B0 is built from the late change's copy (``make eco-copy``). The levels
 include the released ones and add the spare step after global placement,
 with the pitch, clearance and open share of the tile rule, and the
 partition's hold margin. The top reads B0's partition views, and its die,
-partition places and pins come from the released scripts unchanged.
+partition places and pins come from the released scripts unchanged. Its
+port buffer step runs after the power grid, with the master of each
+direction and the bound as settings, and the spare step judges edge tiles
+on their part inside the core.
 
 ``make revb-copy`` copies the sources into ``build/revb/b1/src`` and
 applies the late change's patches and then B1's own, ``revb/b1/*.patch`` in

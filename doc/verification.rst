@@ -336,6 +336,17 @@ through every chain of the routed netlists and fails on a scan flop in no
 chain, so it counts the spare flops with the others. B1 adds no flop, so it
 is checked against B0's chain reports.
 
+The port buffers of B0's top are held by the floorplan check whenever the
+top's settings give a reach (``PORT_BUFFER_REACH``): every signal port but
+the skipped ``clk`` must have exactly one connection, a ``sg13g2_buf_*``
+input for an input port and its output for an output port, fixed, with its
+centre within the reach of the pin's centre. The check reports the count
+and the farthest buffer of each edge. The same settings let a tile cut by
+the core's edge count its own part, as the flow's spare step does. The
+unit model check of ``make handoff-b0`` and ``handoff-b1`` binds the
+inputs with the specification's driving cell to 5 ps as well
+(``--bind-driven``), since these ports are buffered at their pins.
+
 Each of these was seen to fail once on a bad input:
 
 * The alpha comparison (``tests/compare_alpha/run.py``) gives 19 of 19
@@ -351,7 +362,14 @@ Each of these was seen to fail once on a bad input:
   bad copies of B0's placed layouts: a partition without spares, a cluster
   without its XOR2, a spare flop out of its chain, a spare flop clocked from
   its tie, a spare inverter in an SRAM halo, a spare input left floating and
-  a spare at the top in a partition halo. B0 as laid out passes.
+  a spare at the top in a partition halo. Its port buffer rows fail on the
+  released changed top as placed, whose port buffers are not fixed, lie up
+  to 1,450 um from their pins and leave 22 ports without one, and on
+  three bad copies of B0's placed top: a port buffer moved 150 um, one left
+  movable and a second load on a port. B0 as laid out passes (run R21).
+* The unit model check (``tests/unit_views/run.py``) passes a model whose
+  pin is 0.1 pF heavier without ``--bind-driven`` and fails it with the
+  flag, besides its earlier cases (12 of 12 as expected).
 * The scan shift simulation (``tests/scan_shift/run.py``) fails on a
   spare flop that is clocked and enabled but stitched into no chain, with
   its six earlier bad netlists, and passes the whole one (7 of 7 cases).
