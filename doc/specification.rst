@@ -1399,7 +1399,9 @@ its port buffers. Every level passed every sign-off check.
 The picture is B0's routed top, drawn from its merged GDS by
 ``make revb-picture`` as the README's picture of the released top is. The
 top's clusters show as the regular marks in the empty part of the spine
-and in the two channels.
+and in the two channels, and its port buffers as the small blocks at the
+channels' outer ends and at the north and south ends of the spine (run
+R21).
 
 ==================================  ================  ================  ================
 Figure                              Changed design    Revision B0       Revision B1
