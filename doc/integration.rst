@@ -567,7 +567,32 @@ over all port groups is 4.1 ps at the slow corner, 4.0 ps at the typical
 and 2.1 ps at the fast one, the same with ramps and with the driving cell
 (run R21). The largest input difference with the driving cell is 1.1 ps,
 against 38.2 ps in the released changed design, so the chip needs no hold
-margin beyond the model's at these inputs.
+margin beyond the model's at these inputs. The table gives each port
+group's difference with the driving cell in ps, model less level, for the
+released changed design and for B0; B1's equal B0's to 0.1 ps.
+
+=========================  ===============  ===============  ===============
+Ports, with the driving    Slow, changed /  Typical,         Fast, changed /
+cell                       B0               changed / B0     B0
+=========================  ===============  ===============  ===============
+``frag_*`` inputs setup    -38.2 / -0.2     -33.8 / -0.0     -29.6 / -0.1
+``frag_*`` inputs hold     +19.8 / -0.5     +18.4 / -1.1     +14.7 / -0.8
+``frag_*`` outputs setup   -1.9 / -2.5      -0.9 / -2.8      +0.3 / -1.8
+``frag_*`` outputs hold    +1.2 / +1.1      +0.7 / +0.2      +0.3 / +1.0
+``pix_*`` inputs setup     -7.4 / +0.9      -6.7 / +0.0      -5.2 / +0.9
+``pix_*`` inputs hold      +6.7 / -0.8      +5.6 / -0.2      +4.7 / +0.0
+``pix_*`` outputs setup    -2.2 / -4.1      -1.1 / -4.0      -0.8 / -1.3
+``pix_*`` outputs hold     +0.5 / +0.4      +0.0 / +0.2      -0.2 / +0.2
+``m_axi_*`` inputs setup   +0.6 / -0.1      -0.1 / +0.3      -0.7 / +0.6
+``m_axi_*`` inputs hold    -2.3 / -0.9      -1.2 / -1.1      -0.5 / -0.9
+``m_axi_*`` outputs setup  -4.4 / -2.7      -1.2 / -2.4      -0.8 / +0.0
+``m_axi_*`` outputs hold   +1.4 / +1.0      +0.9 / +0.8      +0.2 / +0.5
+``scan_*`` inputs setup    -5.0 / -1.0      -4.1 / -0.2      -3.5 / +0.3
+``scan_*`` inputs hold     +12.0 / -0.7     +11.2 / -1.0     +9.1 / -1.0
+``scan_*`` outputs setup   -1.6 / -1.7      -0.8 / -1.5      -0.8 / -2.1
+``scan_*`` outputs hold    +0.8 / +0.5      +0.2 / +0.7      +0.5 / +0.4
+=========================  ===============  ===============  ===============
+
 
 Each revision's hand-off adds a list of the spare cells of each level,
 ``NAME.spares.txt``, written from the routed DEF by
