@@ -749,9 +749,12 @@ the same results. In run R20 ``make -k handoff`` built all five designs from a
 clean checkout after ``make signoff``, 223 files of 1.6 GB in 392 s. The
 frozen, changed and grade designs came out with the same results and are
 the 132 files of ``MANIFEST.txt``. B0 and B1 wrote every file but the
-slow-corner timing model and ``unit_views.txt`` (see Not checked), with
-their SDCs read back cleanly and their abstracts passing the LEF and
-drop-in checks.
+slow-corner timing model and ``unit_views.txt``, with their SDCs read back
+cleanly and their abstracts passing the LEF and drop-in checks. In run R22,
+after B0's top was laid out again with its port buffers, ``make -k
+handoff`` built all five designs from a clean checkout after ``make
+signoff`` and exited 0, 226 files of 1,665 MB in 301 s, every view of B0
+and B1 included.
 
 The block as a hard macro
 -------------------------

@@ -1390,7 +1390,9 @@ Measured figures
 
 The figures of B0's partition come from run R18 and those of B1's from run
 R19. The tops of both come from run R21, which laid out B0's top again with
-its port buffers. Every level passed every sign-off check.
+its port buffers. Every level passed every sign-off check, and the
+clean-checkout run R22 gave SIGNOFF PASS on all four configurations with
+``--release`` and the same layouts.
 
 .. image:: images/loach_tmu_b0.png
    :width: 600

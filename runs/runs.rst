@@ -95,6 +95,9 @@ R21    0b86fec  top b0     sign-off   +0.927  0      +0.047  \-        0      24
                                                                                           models within 5 ps
                                                                                           with the driving cell
 R21    0b86fec  top b1     sign-off   +0.927  0      +0.047  \-        0      243,228     B0's top, PASS
+R22    0b86fec  all ten    release    \-      0      \-      \-        0      \-          release 1.2.1, PASS on
+                                                                                          all ten; handoff
+                                                                                          complete
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -121,3 +124,4 @@ Records
 * ``r19_revb1.rst``: revision B1, the alpha change made in metal from B0's spares.
 * ``r20_release.rst``: release 1.2, all ten configurations from a clean checkout.
 * ``r21_port_buffers.rst``: buffers at the pins of revision B0's top, trial and closure.
+* ``r22_release.rst``: release 1.2.1, all ten configurations and the whole hand-off from a clean checkout.
