@@ -24,7 +24,7 @@ help:
 	@echo "  signoff-released, signoff-grade, signoff-revb: one of the three parts"
 	@echo "each level of the 150 MHz grade and of revision B0: the targets above with LEVEL = pipe150, top150, pipeb0 or topb0"
 	@echo "revision B1 on B0's routed databases: revb-synth revb-pipe revb-top mask-list"
-	@echo "handoff: the hand-off files of the released designs, the grade and revision B; make -j5 drc-extra: the five tops against the extra rules"
+	@echo "handoff: the hand-off files of the released designs, the grade and revision B; make -j5 drc-extra: the five tops and the five partitions against the extra rules"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
 
@@ -385,11 +385,23 @@ signoff-revb:
 # The tops' layouts against the kit's extra rules as well, which a release
 # of over 10,000 cells leaves out, after make signoff has signed off the
 # partitions. Each run takes over half an hour, so they run side by side.
-.PHONY: drc-extra drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1
+# drc-extra-pipes does the same for the five partitions: sign-off's DRC of
+# each partition's own configuration without --release, which runs the extra
+# rules (about 11 minutes each on 2 threads).
+.PHONY: drc-extra drc-extra-tops drc-extra-pipes drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1
 
 DRC_EXTRA = $(BUILD)/signoff/drc_extra
+DRC_EXTRA_PIPES = tmu_pipe tmu_pipe_eco tmu_pipe_150 tmu_pipe_b0 tmu_pipe_b1
 
-drc-extra: drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1
+drc-extra: drc-extra-tops drc-extra-pipes
+
+drc-extra-tops: drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1
+
+drc-extra-pipes: $(addprefix drc-extra-pipe-,$(DRC_EXTRA_PIPES))
+
+# not phony, so that the pattern applies; no such file is ever made
+drc-extra-pipe-%:
+	$(SIGNOFF) signoff/$*.toml --only drc -j 2 --out $(DRC_EXTRA)/$*
 
 drc-extra-frozen:
 	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu
