@@ -883,9 +883,10 @@ Not checked
 * Of the supply grids, sign-off checks the connections and the static
   drop. Dynamic drop and current density are not checked.
 * The block's GDS holds no metal fill, and no density rule has been run.
-  The top's DRC with the kit's extra rules is run by ``make drc-extra``,
-  outside ``make signoff``, and checks the partitions only through their
-  own sign-off.
+  The DRC with the kit's extra rules is run by ``make drc-extra``, outside
+  ``make signoff``: on each top, with its partitions as black boxes, and on
+  each partition through its own configuration without ``--release``
+  (run R23).
 * The copied files are compared with their sources only by the manifest's
   checksums at the time of copying. The layout tool's databases are not
   opened again.

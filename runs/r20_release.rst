@@ -89,7 +89,9 @@ byte for byte, in 2,213 s and 2,190 s. Both passed. As in the earlier tops,
 the deck's raw report holds one marker of M4.d, the minimum Metal4 area of
 0.144 um2, inside the black-boxed partition ``u_pipe3`` (x = 1527.74 um,
 y = 172.06 um). In the merged GDS that Metal4 polygon is 0.1449 um2 in both
-tops. The partition's own sign-off ran the extra rules and passed.
+tops. The partition's own sign-off ran the extra rules and passed in runs
+R18 and R19, which ran without ``--release`` on the same layouts; this
+run's sign-off with ``--release`` left them out (run R23 runs them again).
 
 CI
 --

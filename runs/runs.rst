@@ -98,6 +98,10 @@ R21    0b86fec  top b1     sign-off   +0.927  0      +0.047  \-        0      24
 R22    0b86fec  all ten    release    \-      0      \-      \-        0      \-          release 1.2.1, PASS on
                                                                                           all ten; handoff
                                                                                           complete
+R23    97b3032  all ten    release    \-      0      \-      \-        0      \-          1.2.1 rebuilt on a
+                                                                                          second machine, figures
+                                                                                          equal; partitions pass
+                                                                                          the extra rules
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -125,3 +129,4 @@ Records
 * ``r20_release.rst``: release 1.2, all ten configurations from a clean checkout.
 * ``r21_port_buffers.rst``: buffers at the pins of revision B0's top, trial and closure.
 * ``r22_release.rst``: release 1.2.1, all ten configurations and the whole hand-off from a clean checkout.
+* ``r23_rebuild.rst``: release 1.2.1 rebuilt on a second machine, and the partitions against the extra rules.
