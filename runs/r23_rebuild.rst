@@ -93,7 +93,10 @@ tmu_pipe_b0   862     639 s
 tmu_pipe_b1   862     637 s
 ============  ======  ======
 
-The SRAMs are black boxes there, as in every DRC of this block. The tops'
+``make -j5 drc-extra-pipes`` at commit 52eb575 then ran the target itself
+on the same layouts, in 673 s: again five passes of 862 rules with no
+marker, 662 s to 670 s each. The SRAMs are black boxes there, as in every
+DRC of this block. The tops'
 extra-rule DRC was not run again here; R22 ran it on layouts whose figures
 this run repeats.
 
@@ -101,7 +104,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 97b3032, with an empty HOME, passed in
-961 s, beside the first part of the sign-off run.
+961 s, beside the first part of the sign-off run, and on a clean clone of
+52eb575 in 962 s.
 
 Not checked in this run: metal fill and density, dynamic IR drop and
 current density.
