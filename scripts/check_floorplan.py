@@ -450,6 +450,7 @@ def spare_settings(settings, pitch=None):
         return None
     return {"pitch": float(pitch), "clearance": float(settings.get("SPARE_CLEARANCE", "5")),
             "open": float(settings.get("SPARE_MIN_OPEN", "0.2")), "clock": settings.get("SPARE_CLOCK", "clk"),
+            "gates": settings.get("SPARE_CLOCK_GATES", "").split(),
             "edge_tiles": settings.get("SPARE_EDGE_TILES", "0").strip() == "1"}
 
 
@@ -627,12 +628,22 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
                for inst, pin in nets.get(net_of.get(("PIN", clock)), []))
     faults = []
     for name in flops:
-        buffers, inversions, why = trace_driver(layout, lef_pins, net_of, net_of.get((name, "CLK")), clock)
+        net = net_of.get((name, "CLK"))
+        if spares["gates"]:
+            # behind one of the listed gates, whose own clock comes from the port
+            gate = next((inst for inst, pin in nets.get(net, []) if pin == "GCLK"), None)
+            if gate is None or not any(fnmatch.fnmatchcase(gate.replace("\\", ""), pattern) for pattern in spares["gates"]):
+                faults.append(f"{name}: clock not from a gate of SPARE_CLOCK_GATES")
+                continue
+            net = net_of.get((gate, "CLK"))
+        buffers, inversions, why = trace_driver(layout, lef_pins, net_of, net, clock)
         if why:
             faults.append(f"{name}: {why}")
         elif inversions % 2 or (buffers == 0) == tree:
             faults.append(f"{name}: {buffers} buffers, {inversions} inverters from {clock}")
     wanted = f"sinks of the {clock} tree" if tree else f"on the {clock} net"
+    if spares["gates"]:
+        wanted = f"behind a gate of SPARE_CLOCK_GATES, {wanted}"
     report.row(level, "spare flop clocks", f"{len(flops) - len(faults)} of {len(flops)}", wanted + (f", not {faults[0]}" if faults else ""),
                bool(flops) and not faults)
     faults = []

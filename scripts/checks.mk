@@ -7,7 +7,8 @@
 # ASSEMBLY=eco checks the assembly after the late change, whose levels are
 # built and signed off under their own names, and writes under checks/eco.
 # ASSEMBLY=grade checks the 150 MHz grade the same way under checks/grade,
-# and ASSEMBLY=b0 and b1 revision B0 and B1 under checks/b0 and checks/b1.
+# ASSEMBLY=b0 and b1 revision B0 and B1 under checks/b0 and checks/b1, and
+# ASSEMBLY=c revision C under checks/c.
 CHECK_STAGE ?= final
 ASSEMBLY ?= frozen
 CHECK_LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -121,8 +122,27 @@ check_pipe_CHAINS = $(BUILD)/tmu_pipe_b0/reports/ihp-sg13g2/tmu_pipe/base/scan_c
 check_top_CHAINS = $(BUILD)/loach_tmu_b0/reports/ihp-sg13g2/loach_tmu/base/scan_chains.rpt
 check_func_SDC = constraints/loach_tmu.func.sdc
 check_shift_SDC = constraints/loach_tmu.shift.sdc
+else ifeq ($(ASSEMBLY),c)
+CHECKS = $(BUILD)/checks/c
+check_pipe_DIR = $(BUILD)/tmu_pipe_c
+check_top_DIR = $(BUILD)/loach_tmu_c
+check_pipe_RESULTS = $(BUILD_DIR)/tmu_pipe_c/results/ihp-sg13g2/tmu_pipe/base
+check_top_RESULTS = $(BUILD_DIR)/loach_tmu_c/results/ihp-sg13g2/loach_tmu/base
+check_top_LIBS = $(STD_SLOW_LIB) $(SRAM_SLOW_LIB) $(check_pipe_DIR)/tmu_pipe_slow.lib
+check_pipe_SYNTH = $(check_pipe_DIR)/synth/tmu_pipe.v
+check_top_SYNTH = $(check_top_DIR)/synth/loach_tmu.v
+check_pipe_DESIGN = designs/tmu_pipe_c.json
+check_top_DESIGN = designs/loach_tmu_c.json
+check_pipe_RTL = $(call json_list,$(check_pipe_DESIGN),files)
+check_top_RTL = $(call json_list,$(check_top_DESIGN),files)
+check_pipe_SIGNOFF = $(SIGNOFF_REPORTS)/tmu_pipe_c
+check_top_SIGNOFF = $(SIGNOFF_REPORTS)/loach_tmu_c
+check_pipe_CHAINS = $(check_pipe_DIR)/reports/ihp-sg13g2/tmu_pipe/base/scan_chains.rpt
+check_top_CHAINS = $(check_top_DIR)/reports/ihp-sg13g2/loach_tmu/base/scan_chains.rpt
+check_func_SDC = constraints/loach_tmu.func.sdc
+check_shift_SDC = constraints/loach_tmu.shift.sdc
 else
-$(error ASSEMBLY must be frozen, eco, grade, b0 or b1, not $(ASSEMBLY))
+$(error ASSEMBLY must be frozen, eco, grade, b0, b1 or c, not $(ASSEMBLY))
 endif
 CHECK_DIR = $(CHECKS)/$(CHECK_STAGE)
 
