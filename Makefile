@@ -19,12 +19,13 @@ help:
 	@echo "  synth-LEVEL floorplan-LEVEL gpl-LEVEL place-LEVEL"
 	@echo "  check-LEVEL equiv-LEVEL timing-LEVEL picture-LEVEL"
 	@echo "  cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL gds-LEVEL spef-LEVEL layout-LEVEL"
-	@echo "partition only: outline-pipe abstract-pipe abstract-pipe150 abstract-pipeb0"
-	@echo "signoff: the released designs, the 150 MHz grade and revision B to GDS, sign-off of each level and the own checks"
-	@echo "  signoff-released, signoff-grade, signoff-revb: one of the three parts"
-	@echo "each level of the 150 MHz grade and of revision B0: the targets above with LEVEL = pipe150, top150, pipeb0 or topb0"
+	@echo "partition only: outline-pipe abstract-pipe abstract-pipe150 abstract-pipeb0 abstract-pipec"
+	@echo "signoff: the released designs, the 150 MHz grade and revisions B and C to GDS, sign-off of each level and the own checks"
+	@echo "  signoff-released, signoff-grade, signoff-revb, signoff-revc: one of the four parts"
+	@echo "revision C: revc-copy, revc-traces (port traces against B1), revc-rc3 (error bit with a zero u fraction)"
+	@echo "each level of the 150 MHz grade and of revisions B0 and C: the targets above with LEVEL = pipe150, top150, pipeb0, topb0, pipec or topc"
 	@echo "revision B1 on B0's routed databases: revb-synth revb-pipe revb-top mask-list"
-	@echo "handoff: the hand-off files of the released designs, the grade and revision B; make -j5 drc-extra: the five tops and the five partitions against the extra rules"
+	@echo "handoff: the hand-off files of the released designs, the grade and revisions B and C; make -j6 drc-extra: the six tops and the six partitions against the extra rules"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
 
@@ -37,16 +38,26 @@ CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-model ci-bench ci-layout ci-early ci-floorplan model bench bench-sim floorplan-files readme-picture partition-picture
 
-ci: ci-model ci-bench bench ci-layout ci-early ci-floorplan own-checks-test ci-eco ci-grade ci-revb
+ci: ci-model ci-bench bench ci-layout ci-early ci-floorplan own-checks-test ci-eco ci-grade ci-revb ci-revc
 
 ci-model:
 	python3 model/tmu_model.py --self-test
 	python3 tests/gen_cases.py --check
 	tests/region/run.sh
 
-ci-bench:
-	$(SIGNOFF) signoff/loach_tmu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/loach_tmu
-	$(SIGNOFF) signoff/tmu_pipe.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmu_pipe
+# Sign-off's lock, design, bench, coverage and mutant checks of every
+# configuration built from RTL, five runs side by side, each in its own
+# folder. A run's log is shown once it ends.
+CI_BENCH_CONFIGS = loach_tmu tmu_pipe loach_tmu_150 tmu_pipe_150 loach_tmu_b0 tmu_pipe_b0 \
+  loach_tmu_b1 tmu_pipe_b1 loach_tmu_c tmu_pipe_c
+
+ci-bench: eco-copy grade-copy revb-copy revc-copy
+	$(MAKE) --no-print-directory -j 5 $(addprefix ci-bench-,$(CI_BENCH_CONFIGS))
+
+ci-bench-%:
+	@mkdir -p $(CI_OUT)
+	@$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI_OUT)/$* \
+	  > $(CI_OUT)/$*.log 2>&1; status=$$?; cat $(CI_OUT)/$*.log; exit $$status
 
 ci-layout: check-pipe equiv-pipe place-pipe abstract-pipe place-top check-top
 
@@ -324,18 +335,20 @@ partition-picture: $(pipe_DIR)/final.png
 # runs and the own checks on its assembly. Every part runs even after a
 # failure, and any failure fails the target. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-.PHONY: signoff signoff-released signoff-grade signoff-revb
+.PHONY: signoff signoff-released signoff-grade signoff-revb signoff-revc
 
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_CONFIGS = tmu_pipe loach_tmu tmu_pipe_eco loach_tmu_eco
 GRADE_CONFIGS = tmu_pipe_150 loach_tmu_150
 REVB_CONFIGS = tmu_pipe_b0 loach_tmu_b0 tmu_pipe_b1 loach_tmu_b1
+REVC_CONFIGS = tmu_pipe_c loach_tmu_c
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) signoff-released || touch $(SIGNOFF_FAILED)
 	$(MAKE) signoff-grade || touch $(SIGNOFF_FAILED)
 	$(MAKE) signoff-revb || touch $(SIGNOFF_FAILED)
+	$(MAKE) signoff-revc || touch $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: a level or a check failed"; exit 1; fi
 
 signoff-released:
@@ -382,20 +395,35 @@ signoff-revb:
 	$(MAKE) mask-list || touch $(SIGNOFF_FAILED).revb
 	@if [ -f $(SIGNOFF_FAILED).revb ]; then echo "signoff: a level or check of revision B failed"; exit 1; fi
 
+# Revision C: both levels laid out afresh, one sign-off run a configuration
+# and the own checks on its assembly. C's top is held to the released changed
+# top's pins, so that top is built first, without its sign-off.
+signoff-revc:
+	rm -f $(SIGNOFF_FAILED).revc
+	$(MAKE) eco-copy revb-copy revc-copy layout-pipec || touch $(SIGNOFF_FAILED).revc
+	$(MAKE) abstract-pipec layout-topc || touch $(SIGNOFF_FAILED).revc
+	$(MAKE) eco-top || touch $(SIGNOFF_FAILED).revc
+	for config in $(REVC_CONFIGS); do \
+	  $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED).revc; \
+	done
+	$(MAKE) -k own-checks ASSEMBLY=c || touch $(SIGNOFF_FAILED).revc
+	$(MAKE) revc-traces revc-rc3 || touch $(SIGNOFF_FAILED).revc
+	@if [ -f $(SIGNOFF_FAILED).revc ]; then echo "signoff: a level or check of revision C failed"; exit 1; fi
+
 # The tops' layouts against the kit's extra rules as well, which a release
 # of over 10,000 cells leaves out, after make signoff has signed off the
 # partitions. Each run takes over half an hour, so they run side by side.
 # drc-extra-pipes does the same for the five partitions: sign-off's DRC of
 # each partition's own configuration without --release, which runs the extra
 # rules (about 11 minutes each on 2 threads).
-.PHONY: drc-extra drc-extra-tops drc-extra-pipes drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1
+.PHONY: drc-extra drc-extra-tops drc-extra-pipes drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1 drc-extra-c
 
 DRC_EXTRA = $(BUILD)/signoff/drc_extra
-DRC_EXTRA_PIPES = tmu_pipe tmu_pipe_eco tmu_pipe_150 tmu_pipe_b0 tmu_pipe_b1
+DRC_EXTRA_PIPES = tmu_pipe tmu_pipe_eco tmu_pipe_150 tmu_pipe_b0 tmu_pipe_b1 tmu_pipe_c
 
 drc-extra: drc-extra-tops drc-extra-pipes
 
-drc-extra-tops: drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1
+drc-extra-tops: drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1 drc-extra-c
 
 drc-extra-pipes: $(addprefix drc-extra-pipe-,$(DRC_EXTRA_PIPES))
 
@@ -422,9 +450,14 @@ drc-extra-b1:
 	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_b1 \
 	  -D top=$(BUILD)/loach_tmu_b1 -D pipe=$(BUILD)/tmu_pipe_b1 -D pipe_report=$(BUILD)/signoff/tmu_pipe_b1/report.json
 
+drc-extra-c:
+	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_c \
+	  -D top=$(BUILD)/loach_tmu_c -D pipe=$(BUILD)/tmu_pipe_c -D pipe_report=$(BUILD)/signoff/tmu_pipe_c/report.json
+
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include flow/eco.mk
 -include grade/grade.mk
 -include revb/revb.mk
+-include revc/revc.mk

@@ -122,16 +122,16 @@ $(top150_DIR)/classes.txt: $(top150_SPEFS) $(top150_VIEWS) grade/class_timing.tc
 	python3 grade/classes.py $(top150_DIR)/classes_setup.tsv $(top150_DIR)/classes_hold.tsv > $@
 	@cat $@
 
-# continuous integration of the grade: lock, design, bench and mutants at
-# both levels, the partition through global placement with its proof, both
+# continuous integration of the grade (its lock, design, bench and mutant
+# checks run in ci-bench): the partition through global placement with its proof, both
 # levels placed for the early sign-off runs, and the floorplan check
 .PHONY: ci-grade ci-grade-bench ci-grade-layout ci-grade-early ci-grade-floorplan
 
-ci-grade: ci-grade-bench ci-grade-early ci-grade-floorplan grade-cases
+ci-grade: ci-grade-early ci-grade-floorplan grade-cases
 
+# the grade's bench checks run with the others in ci-bench
 ci-grade-bench: grade-copy
-	$(SIGNOFF) signoff/loach_tmu_150.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/loach_tmu_150
-	$(SIGNOFF) signoff/tmu_pipe_150.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmu_pipe_150
+	$(MAKE) --no-print-directory -j 2 ci-bench-loach_tmu_150 ci-bench-tmu_pipe_150
 
 ci-grade-layout: check-pipe150 equiv-pipe150 place-pipe150 abstract-pipe150 place-top150 check-top150
 

@@ -253,14 +253,14 @@ $(topb1_DIR)/layout.checked: $(topb1_DIR)/final.def $(topb0_DIR)/final.def
 -include revb/masks.mk
 -include revb/checks.mk
 
-# continuous integration of revision B: lock, design, bench and mutants of
-# B0 and B1 at both levels, B0's partition through global placement with its
+# continuous integration of revision B (its lock, design, bench and mutant
+# checks run in ci-bench): B0's partition through global placement with its
 # spares, checks and proof, both B0 levels placed for the early sign-off
 # runs, the floorplan check with the spares, and the bad-input tests of the
 # case comparison, the mask list and the spare list
 .PHONY: ci-revb ci-revb-bench ci-revb-layout ci-revb-early
 
-ci-revb: ci-revb-bench ci-revb-early ci-revb-floorplan revb-cases mask-list-test ci-revb-spares
+ci-revb: ci-revb-early ci-revb-floorplan revb-cases mask-list-test ci-revb-spares
 
 # the unused spare list of the hand-off, seen to fail on bad DEFs
 .PHONY: ci-revb-spares
@@ -268,11 +268,9 @@ ci-revb: ci-revb-bench ci-revb-early ci-revb-floorplan revb-cases mask-list-test
 ci-revb-spares:
 	python3 tests/spare_list/run.py $(REVB_DIR)/tests/spare_list
 
+# B0's and B1's bench checks run with the others in ci-bench
 ci-revb-bench: eco-copy revb-copy
-	$(SIGNOFF) signoff/loach_tmu_b0.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/loach_tmu_b0
-	$(SIGNOFF) signoff/tmu_pipe_b0.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmu_pipe_b0
-	$(SIGNOFF) signoff/loach_tmu_b1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/loach_tmu_b1
-	$(SIGNOFF) signoff/tmu_pipe_b1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmu_pipe_b1
+	$(MAKE) --no-print-directory -j 4 $(addprefix ci-bench-,loach_tmu_b0 tmu_pipe_b0 loach_tmu_b1 tmu_pipe_b1)
 
 ci-revb-layout: check-pipeb0 equiv-pipeb0 place-pipeb0 abstract-pipeb0 place-topb0 check-topb0
 

@@ -94,9 +94,23 @@ b1_MASKS_BASE = b0
 b1_pipe_MASKS = $(BUILD)/revb/masks_pipe.txt
 b1_top_MASKS = $(BUILD)/revb/masks_top.txt
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1
+# revision C, B1's function with less power, laid out afresh with spare
+# cells and port buffers at the released constraints
+c_pipe_DIR = $(BUILD)/tmu_pipe_c
+c_top_DIR = $(BUILD)/loach_tmu_c
+c_pipe_DB ?= $(BUILD_DIR)/tmu_pipe_c/results/ihp-sg13g2/tmu_pipe/base/6_final.odb
+c_top_DB ?= $(BUILD_DIR)/loach_tmu_c/results/ihp-sg13g2/loach_tmu/base/6_final.odb
+c_pipe_SIGNOFF = $(BUILD)/signoff/tmu_pipe_c
+c_top_SIGNOFF = $(BUILD)/signoff/loach_tmu_c
+c_FLAT ?= $(BUILD)/checks/c/flat_timing.txt
+c_FLAT_SESSIONS ?= $(BUILD)/checks/c/final/flat_timing
+c_DROPIN = eco
+c_SPARES = yes
+c_BIND_DRIVEN = yes
 
-handoff: handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1
+.PHONY: handoff handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1 handoff-c
+
+handoff: handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1 handoff-c
 
 # Sign-off's outputs and the flat timing report have no rule here, since only
 # a whole sign-off run or the own check makes them, and they are taken only
@@ -334,3 +348,4 @@ $(eval $(call handoff_assembly,eco))
 $(eval $(call handoff_assembly,grade))
 $(eval $(call handoff_assembly,b0))
 $(eval $(call handoff_assembly,b1))
+$(eval $(call handoff_assembly,c))
