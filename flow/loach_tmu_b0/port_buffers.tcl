@@ -1,20 +1,9 @@
-# Port buffers: one buffer at the pin of every signal port but the clock,
-# inserted after the pins and the power grid and before global placement,
-# so that placement, repair, the spare step and the scan stitching all see
-# them. An input port's buffer is its only load and an output port's its
-# only driver; the logic moves to the buffer's other net. Each buffer sits
-# in the free rows nearest its pin and is fixed there, so that the long wire
-# from the pin group to the logic lies behind it, where repair buffers it
-# and a timing model of the top counts it in its arcs.
-#
-# PORT_BUFFER_SKIP    ports left alone (the clock stays the root of its tree)
-# PORT_BUFFER_INPUT   master of an input port's buffer
-# PORT_BUFFER_OUTPUT  master of an output port's buffer
-# PORT_BUFFER_REACH   largest distance, pin centre to cell centre (Manhattan, um)
+# port buffers, after the pins and the power grid
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+# PORT_BUFFER_REACH bounds the Manhattan distance from pin centre to cell centre
 set reach [expr { round($::env(PORT_BUFFER_REACH) * $dbu) }]
 set masters [dict create \
   INPUT [$db findMaster $::env(PORT_BUFFER_INPUT)] \
@@ -91,7 +80,7 @@ proc pb_free_x { row width px } {
 }
 
 # signal ports in order along their edge, so that neighbours take
-# neighbouring places
+# neighbouring places; the clock stays the root of its tree
 set skip $::env(PORT_BUFFER_SKIP)
 set ports {}
 foreach bterm [$block getBTerms] {
@@ -148,7 +137,10 @@ foreach entry $ports {
   lassign $best distance x row
   lassign $row bottom top x_min x_max site orient
 
-  # the buffer between the port and the logic, which keeps its nets
+  # The buffer becomes an input's only load or an output's only driver, and
+  # the logic moves to its other net. Fixed at the pin, it leaves the long
+  # wire to the logic behind it, where repair buffers it and the top's timing
+  # model counts it.
   set tag [regsub -all {[^A-Za-z0-9]+} $name "_"]
   set tag [string trimright $tag "_"]
   set inst [odb::dbInst_create $block $master "port_buffer_$tag"]
