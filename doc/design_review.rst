@@ -474,3 +474,119 @@ control's fanout would be 11 against the limit of 8 in the kit's Liberty,
 and the spare buffer brings it to 4. Hold on the new paths at the fast
 corner, B1's abstract and top DEF against B0's, and the spares' leakage
 against the partition's were worked through as well.
+
+Revision C
+----------
+
+The plan of revision C and its locked limits were worked through before
+any change was made, and the plan was fixed as the table states. The
+*Loach-TMU specification*, section Revision C: power recovery, describes
+the revision as built, with B1's power table and C's beside it. Run R24
+lays out and signs off C at both levels, and run R25 is the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - RC-1
+     - A spare clock gate per cluster was booked at about 1 mW. A spare
+       scan flop's clock pin costs 25.2 fJ a cycle at the typical corner,
+       and an ``sg13g2_slgcp_1`` with its enable low costs 21.7 fJ on its
+       own clock pin, which is paid while gated. Over 265 clusters the gain
+       is about 0.12 mW for 265 more cells, against 5.72 mW needed for the
+       unit.
+     - serious
+     - No spare gate. Each spare flop is a sink of the nearest functional
+       gate that the workload opens on fewer than one cycle in a hundred
+       (``SPARE_CLOCK_GATES``), and still shifts, because that gate's test
+       enable is ``scan_en``. A metal change that uses the flop moves its
+       clock pin to a free-clock leaf within reach. The other levers carry
+       the goal.
+     - B1's and C's power tables by class and unit; the floorplan check
+       holding each spare flop behind a listed gate, seen to fail on B0's
+       placement and on a spare flop put back on the clock net
+       (``tests/floorplan/gated_spares.py``); the shift simulation through
+       every chain of C; sign-off's ``power_mw`` goals.
+     - covered: the spare flops fall from 0.218 mW to 0.006 mW in the
+       partition and from 0.722 mW to 0.009 mW in the top; 36 and 121
+       spare flops behind listed gates; every chain of C shifts, 4 of 460
+       flops in the partition and 24 of 316 to 460, 9,890 in all, in the
+       unit (run R24).
+   * - RC-2
+     - Gating every register group that can hold raises power where a
+       stage loads every cycle. At e = 1 each new gate adds about 5 uW,
+       and at e = 0.5 a group of fewer than three flops loses.
+     - minor
+     - A group is gated only where n x 25.2 x (1 - e) exceeds 21.7 + 15 e
+       fJ at its measured enable e.
+     - The measured enables of C's new gates in C's power table.
+     - covered: the four new gates pass the rule with margins from 71 fJ
+       (the miss beat count, 4 flops at e = 0.069) to 5,289 fJ (the window
+       corners, 212 flops at e = 0.006) a cycle. The victim pointer and
+       fill slot moved to the existing request gate, which adds no gate
+       (run R24).
+   * - RC-3
+     - A line filled with an error response holds the u + 1 texels of a
+       pixel whose u fraction is zero, and its u texels are in a clean
+       line. If C took the error bit from the texels it reads, it would give
+       ``pix_err`` 0 and a non-zero alpha, which breaks cycle-equivalence
+       at the pixel port.
+     - minor
+     - ``pix_err`` stays the OR of the error bits of every line that the
+       pixel's tag lookups touch, whatever the weights. Only the bank
+       reads follow the weights.
+     - The own case of that footprint (``make revc-rc3``), requiring the
+       error bit and a zero alpha, seen to fail on a copy expecting a
+       non-zero alpha and on the changed design's copy; the port trace
+       comparison against B1.
+     - covered: the case passes on B1 and on C, and fails on both bad
+       inputs; a scratch copy of C that took the error from the read
+       texels alone failed the case, the locked bench and the trace
+       comparison (run R24).
+   * - RC-4
+     - Recovery to a 0.10 ns margin spends the slack that a later metal
+       change needs, which a spare gate 100 to 200 um away costs at 0.2 to
+       0.3 ns at the slow corner.
+     - minor
+     - A recovery keeps at least 0.4 ns of setup slack on every path that
+       it changes, and on the SRAM read path when the macros are clocked
+       early.
+     - C's worst paths in its run record; sign-off's setup at the slow
+       corner.
+     - not exercised: C met its goals without power recovery by sizing and
+       without an earlier macro clock, so no path was changed by either
+       (run R24). The figures left on the table are in the specification.
+   * - RC-5
+     - Beat 1 carries keep 11 with lane 1 0x80FF00FF, and beat 2 keep 01.
+       B1 gives lane 1 of beat 2 as zero. Holding the egress lanes would
+       give 0x80FF00FF in a transfer, and a trace check that compared
+       payloads on idle cycles would fail on values that C holds on purpose.
+     - minor
+     - The rule that a wire toggles only with a transfer applies inside
+       the unit, and the ports keep B1's values. The trace comparison
+       checks valid and ready every cycle and the payload of every cycle
+       whose valid is high.
+     - The port trace comparison of C against B1 on every locked bench run
+       (``make revc-traces``), seen to fail on a transfer a cycle late
+       (``make revc-traces-test``).
+     - covered: all 12 runs equal at the ports; the comparison fails on a
+       delayed transfer and a changed payload bit on each of the four
+       interfaces and passes where only idle payloads differ (run R24).
+       C's top keeps B1's RTL, so its egress lanes are B1's.
+
+These cases were worked through revision C without finding a fault. A
+lerp weight of 256 makes the even texel unused as a weight of 0 makes the
+odd one unused, since the address stage turns the weight towards the odd
+texel. A bank left unread keeps its last output word, or an unknown one
+after power-up, so its capture takes zero, which the zero weight removes
+exactly. The window corners keep their asynchronous reset on the gated
+clock. A configuration packet arrives only with the pipe empty, so the
+gated window corners and tag state load exactly when B1's load enables
+did. The tag state gate opens on a request, a fill write or a
+configuration packet, the only events that change a valid or error bit.

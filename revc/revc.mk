@@ -107,3 +107,13 @@ ci-revc-floorplan: ci-revc-layout ci-revb-layout
 	python3 tests/floorplan/gated_spares.py --pipe-def $(pipec_DIR)/gpl.def --top-def $(topc_DIR)/place.def \
 	  --pipe-lef $(pipec_DIR)/tmu_pipe.lef --b0-pipe-def $(pipeb0_DIR)/gpl.def --b0-top-def $(topb0_DIR)/place.def \
 	  --b0-pipe-lef $(pipeb0_DIR)/tmu_pipe.lef
+
+# C's routed top, drawn as the README's picture is, from its GDS as it
+# stands, so that the picture cannot start a layout run
+.PHONY: revc-picture
+
+revc-picture: flow/common/gds_picture.py
+	@test -e $(topc_DIR)/final.gds || { echo "$@: FAIL missing $(topc_DIR)/final.gds"; exit 1; }
+	mkdir -p doc/images
+	klayout -b -r flow/common/gds_picture.py -rd input=$(topc_DIR)/final.gds \
+	  -rd output=doc/images/loach_tmu_c.png -rd width=1000
