@@ -407,7 +407,7 @@ signoff-revc:
 	  $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED).revc; \
 	done
 	$(MAKE) -k own-checks ASSEMBLY=c || touch $(SIGNOFF_FAILED).revc
-	$(MAKE) revc-traces revc-rc3 || touch $(SIGNOFF_FAILED).revc
+	$(MAKE) revc-traces revc-rc3 revc-reads || touch $(SIGNOFF_FAILED).revc
 	@if [ -f $(SIGNOFF_FAILED).revc ]; then echo "signoff: a level or check of revision C failed"; exit 1; fi
 
 # The tops' layouts against the kit's extra rules as well, which a release

@@ -80,7 +80,6 @@ $(topc_VIEWS) &: $(pipec_DIR)/$(pipec_VIEW_STAGE).def \
 	$(call viewc_run,slow,$(STD_SLOW_LIB) $(SRAM_SLOW_LIB))
 	$(call viewc_run,fast,$(STD_FAST_LIB) $(SRAM_FAST_LIB))
 	$(call viewc_run,typ,$(STD_TYP_LIB) $(SRAM_TYP_LIB))
--include revc/traces.mk
 
 # continuous integration of revision C (its lock, design, bench and mutant
 # checks run in ci-bench): C's partition through global placement with its
@@ -89,7 +88,7 @@ $(topc_VIEWS) &: $(pipec_DIR)/$(pipec_VIEW_STAGE).def \
 # port trace comparison's bad inputs
 .PHONY: ci-revc ci-revc-layout ci-revc-early ci-revc-floorplan
 
-ci-revc: ci-revc-early ci-revc-floorplan revc-traces-test revc-rc3
+ci-revc: ci-revc-early ci-revc-floorplan revc-traces-test revc-rc3 revc-reads-test
 
 ci-revc-layout: check-pipec equiv-pipec place-pipec abstract-pipec place-topc check-topc
 
@@ -117,3 +116,7 @@ revc-picture: flow/common/gds_picture.py
 	mkdir -p doc/images
 	klayout -b -r flow/common/gds_picture.py -rd input=$(topc_DIR)/final.gds \
 	  -rd output=doc/images/loach_tmu_c.png -rd width=1000
+
+# port traces against B1, the case of review row RC-3 and the bank reads
+-include revc/traces.mk
+-include revc/reads.mk

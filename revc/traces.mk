@@ -1,20 +1,4 @@
-# Revision C against revision B1 at the unit's ports, cycle by cycle, and
-# the case of the error bit with a zero u fraction. Included after
-# revc/revc.mk, whose variables it reads (REVC_DIR, REVC_SRC), and after
-# revb/revb.mk (REVB_B1_SRC).
-#
-# revc-traces       both copies; every locked bench run of each copy's
-#                   design.json recorded with the port trace of
-#                   tests/port_trace/ bound to loach_tmu, then compared by
-#                   scripts/compare_traces.py (summary in traces/compare.txt)
-# revc-traces-test  the comparator on bad copies of a real trace of B1
-# revc-traces-b0    the changed design's copy (B0's RTL) against B1, which
-#                   must fail: B0 keeps the alpha of error pixels
-# revc-rc3          the own case of the error bit with a zero u fraction
-#                   (tests/rc3/) through the locked bench on B1's and C's
-#                   copies, and seen to fail on a bad expected pixel
-# revc-rc3-b0       the same case on the changed design's copy (B0's RTL),
-#                   which keeps the alpha of error pixels and must fail
+# port traces of revision C against B1, and the case of review row RC-3
 
 REVC_TRACES = $(abspath $(REVC_DIR))/traces
 REVC_RC3 = $(abspath $(REVC_DIR))/rc3
