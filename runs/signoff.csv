@@ -79,6 +79,26 @@ loach_tmu_b1,setup_slack_ns,0.926892
 loach_tmu_b1,synth_cells,6382
 loach_tmu_b1,timed_endpoints,13439
 loach_tmu_b1,wire_length_um,1.47593e+06
+loach_tmu_c,bench_fill_next_hit_cycles,2
+loach_tmu_c,bench_fill_to_pixel_north_cycles,12
+loach_tmu_c,bench_fill_to_pixel_south_cycles,13
+loach_tmu_c,bench_held_fragments,64
+loach_tmu_c,bench_hit_latency_cycles,17
+loach_tmu_c,bench_hit_pixels_per_cycle,2
+loach_tmu_c,bench_throttled_pixels_per_cycle,1.75
+loach_tmu_c,cell_area_um2,242741
+loach_tmu_c,core_area_um2,3.64209e+06
+loach_tmu_c,die_area_um2,3.72704e+06
+loach_tmu_c,excepted_endpoints,1224
+loach_tmu_c,exceptions,8
+loach_tmu_c,hold_slack_ns,0.072092
+loach_tmu_c,max_delays_ns,37.299
+loach_tmu_c,period_ns,7.299
+loach_tmu_c,power_mw,41.1332
+loach_tmu_c,setup_slack_ns,0.577702
+loach_tmu_c,synth_cells,6385
+loach_tmu_c,timed_endpoints,13439
+loach_tmu_c,wire_length_um,1.46367e+06
 loach_tmu_eco,bench_fill_next_hit_cycles,2
 loach_tmu_eco,bench_fill_to_pixel_north_cycles,12
 loach_tmu_eco,bench_fill_to_pixel_south_cycles,13
@@ -179,6 +199,26 @@ tmu_pipe_b1,setup_slack_ns,0.442822
 tmu_pipe_b1,synth_cells,11967
 tmu_pipe_b1,timed_endpoints,8091
 tmu_pipe_b1,wire_length_um,667850
+tmu_pipe_c,bench_fill_next_hit_cycles,2
+tmu_pipe_c,bench_fill_to_pixel_north_cycles,12
+tmu_pipe_c,bench_fill_to_pixel_south_cycles,13
+tmu_pipe_c,bench_held_fragments,64
+tmu_pipe_c,bench_hit_latency_cycles,17
+tmu_pipe_c,bench_hit_pixels_per_cycle,2
+tmu_pipe_c,bench_throttled_pixels_per_cycle,1.75
+tmu_pipe_c,cell_area_um2,249641
+tmu_pipe_c,core_area_um2,608715
+tmu_pipe_c,die_area_um2,622116
+tmu_pipe_c,excepted_endpoints,578
+tmu_pipe_c,exceptions,8
+tmu_pipe_c,hold_slack_ns,0.108026
+tmu_pipe_c,max_delays_ns,14.1897
+tmu_pipe_c,period_ns,7.299
+tmu_pipe_c,power_mw,8.49557
+tmu_pipe_c,setup_slack_ns,0.280964
+tmu_pipe_c,synth_cells,11766
+tmu_pipe_c,timed_endpoints,8115
+tmu_pipe_c,wire_length_um,689562
 tmu_pipe_eco,bench_fill_next_hit_cycles,2
 tmu_pipe_eco,bench_fill_to_pixel_north_cycles,12
 tmu_pipe_eco,bench_fill_to_pixel_south_cycles,13
