@@ -609,12 +609,41 @@ its mask list, ``NAME.masks.txt``, from ``make mask-list``: against B0,
 only Metal1 to Metal4 and Via1 to Via3 differ, all inside the partition
 cell, so B1 needs new masks for those seven layers alone.
 
+Revision C
+----------
+
+Revision C has B1's function at lower power (*Loach-TMU specification*,
+section Revision C: power recovery). It is laid out afresh at both levels
+with B0's spare clusters and port buffers, and its clock, modes, outside
+delays, latency, throughput, supply pins and outline are those of the
+released changed design. Sign-off's frozen table holds its top to the
+released changed top's ports, pin shapes, pin order and outline, and the
+drop-in check of ``make handoff-c`` compares its abstract with the released
+one. At the ports C behaves as B1 in every cycle of every locked bench run.
+
+==========================================  ===================  ===================
+Figure                                      Revision B1          Revision C
+                                            (run R21)            (run R24)
+==========================================  ===================  ===================
+top setup slack, slow corner                +0.927 ns            +0.578 ns
+top hold slack, fast corner                 +0.047 ns            +0.072 ns
+power on the workload, typical corner       53.72 mW             41.13 mW
+partition power, typical corner             11.20 mW             8.50 mW
+static drop, VDD, both levels               0.093%               0.078%
+==========================================  ===================  ===================
+
+The chip must take C's own timing model, parasitics and power. Each spare
+flop of C is clocked from a functional gate that the workload seldom opens
+rather than from the free clock, so a later metal change that uses a spare
+flop must also move its clock pin to a free-clock leaf within reach. The
+hand-off's spare lists name each spare cell with its place, as for B0.
+
 Hand-off
 --------
 
 The block is handed off as the files below, once for the frozen design,
 once for the design after the late change, once for the 150 MHz grade and
-once for each of revisions B0 and B1.
+once for each of revisions B0, B1 and C.
 ``make handoff`` writes them under ``build/handoff/``, the frozen design in
 ``frozen/`` and the changed design in ``eco/``, both from run R14, and the
 grade in ``grade/`` from run R16 and revisions B0 and B1 in ``b0/`` and

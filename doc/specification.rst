@@ -1474,3 +1474,216 @@ top first, because B0's top is held against it. ``make handoff-b0`` and
 ``make handoff-b1`` write the hand-off of each revision with the list of
 unused spare cells of each level, and B1's with its mask list. The released
 configurations, the grade, their patches and their scripts are unchanged.
+
+Revision C: power recovery
+--------------------------
+
+Revision C is revision B1's function, the changed design with the alpha of
+every error pixel forced to zero, made with less power at the same targets.
+It is laid out afresh at both levels as a drop-in for the released changed
+top and keeps revision B's spare clusters and the top's port buffers. Its
+levels are ``tmu_pipe_c`` and ``loach_tmu_c``. The released designs, the
+grade, B0 and B1 are unchanged.
+
+Targets of C
+~~~~~~~~~~~~
+
+Sign-off's ``power_mw`` on the locked workload at 7.299 ns must be at most
+10.0 mW for ``tmu_pipe_c`` and at most 48.0 mW for ``loach_tmu_c``, which
+counts each partition at its own run's figure. Every other target is B0's,
+including the spare clusters, the port buffers and the unit timing models
+within 5 ps of the level with ramps and with the driving cell. C is
+cycle-equivalent to B1 at the unit's ports: on every run of the locked
+bench, every transfer on every interface happens in the same cycle with the
+same data. Valid and ready are compared in every cycle and a payload in
+every cycle whose valid is high, because C may hold a value that B1 changes
+on an idle cycle. The ports keep B1's values.
+
+Power of B1
+~~~~~~~~~~~
+
+B1's power was broken down from sign-off's own run of each level (run R23)
+by ``scripts/power_table.py``, which reads sign-off's figures, its power of
+each instance and the workload's activity of each pin, and traces every
+flop's clock pin back to its gate or to ``clk``. The tables below are its
+figures in mW. The class split is summed from the instances as sign-off
+classes them and agrees with sign-off's class figures within 0.0005 mW.
+
+=================  ==========  =========  ==========  ===============
+Class              ``tmu_pipe_b1``        ``loach_tmu_b1``
+-----------------  ---------------------  ---------------------------
+\                  Internal    Total      Internal    Total
+=================  ==========  =========  ==========  ===============
+clock network      1.123       2.120      1.383       2.692
+sequential         4.426       4.710      3.899       4.409
+combinational      0.763       2.040      0.339       1.830
+macro              2.296       2.328      \-          \-
+partitions         \-          \-         \-          44.790
+total              8.608       11.198     5.621       53.722
+=================  ==========  =========  ==========  ===============
+
+In the partition 1,508 of 1,836 flops (82%) sit behind a gate, at a mean
+enable of 0.159, and draw 2.773 mW. The other 328 flops on the free clock
+draw 1.937 mW and load 1.407 mW of the tree. Among them the window corners
+of the region stage (``u_region.g_level[*].lo_s_q`` and ``lo_t_q``, 210
+flops) draw 1.246 mW and never toggle on the workload, because they load
+only on a configuration packet. The tag lines' valid and error bits (32
+flops) draw 0.180 mW, the region result 0.035 mW, the miss unit's pointer,
+slot and beat count (12 flops) 0.064 mW and the 36 spare flops 0.218 mW.
+The clock tree has 413 buffers for 2.025 mW, 1.069 mW of it in the 122
+leaf buffers of sizes 8 and 16. Each bank is enabled on 39.2% of the
+cycles, reads on 32.7% and writes on 6.5%, and the four banks draw
+2.328 mW. The 274 hold cells at the SRAM address and data inputs draw
+0.061 mW.
+
+In the top 2,320 of 2,530 flops (92%) sit behind a gate. The 210 on the
+free clock draw 1.244 mW, and 121 of them are the spare flops, at 0.722 mW,
+spread over the spine and the channels so that the tree reaches every
+tile. The tree has 518 buffers for 2.565 mW. The skid registers of the
+distributor and the collector (mean enable 0.163), the fill bus's north and
+mid registers (0.248 and 0.124) and the level table's broadcast (0.006)
+already load only with their own transfers.
+
+Each clock pin costs about 25.2 fJ a cycle at the typical corner
+(internal and switching) and a gate's own clock pin 21.7 fJ, paid whether
+it is open or not, with about 15 fJ more on its output when open. A group
+of n flops with a measured enable e is gated only where n x 25.2 x (1 - e)
+exceeds 21.7 + 15 e (fJ), which a group loading every cycle never does.
+
+The goal asks 1.2 mW of the partition and 5.72 mW of the unit. The window
+corners alone promise about 1.24 mW in each partition, and with the other
+free-clock groups and the spare flops about 1.7 mW, before the tree's
+saving. The levers were taken in the order of their share.
+
+Levers
+~~~~~~
+
+Each RTL change of C lives in ``revc/01-power.patch``, applied to the late
+change's copy after B1's patches, and names its row below. The figures are
+those of the same rows of the power table before and after, from runs R23
+and R24.
+
+=====  ============================================  ====================  ==============
+Row    Lever                                         Expected (mW)         B1 to C (mW)
+=====  ============================================  ====================  ==============
+PW-1   window corners on a gate opened by a          1.24, 210 flops at    1.246 to 0.008
+       configuration packet (``u_window_gate``)      e = 0.006
+PW-2   region result on a gate opened with the       0.03, 6 flops at      0.035 to 0.006
+       stage (``u_inside_gate``)                     e = 0.163
+PW-3   tag lines' valid and error bits on a gate     0.17, 32 flops at     0.180 to 0.014
+       opened by a request, a fill write or a        e = 0.075
+       configuration packet (``u_state_gate``)
+PW-4   victim pointer and fill slot on the           0.04, 8 flops at      0.040 to 0.005
+       existing request gate                         e = 0.004
+PW-5   fill beat count on a gate opened by a         0.02, 4 flops at      0.024 to 0.004
+       request or a fill write (``u_beat_gate``)     e = 0.069
+PW-6   bank reads only for texels with a weight      bounded by the        2.328 to 2.187
+                                                     workload's zero       (banks)
+                                                     weights
+PW-7   spare flops behind the nearest quiet gate     0.21 (partition),     0.218 to 0.006,
+       (``SPARE_CLOCK_GATES``)                       0.71 (top)            0.722 to 0.009
+\      the tree, with 296 fewer free-clock sinks     not estimated         2.025 to 1.138
+       in the partition and 121 fewer in the top                           (partition),
+                                                                           2.565 to 1.429
+                                                                           (top)
+=====  ============================================  ====================  ==============
+
+For PW-6 a bank is read only for a texel that the pixel uses. The lerp
+weight towards the odd texel of an axis is 0 or 256 when the fraction is
+zero, and ``(a * (256 - w) + b * w + 128) >> 8`` does not depend on the
+other texel then, so the bank of that texel is left unread. A far lookup
+with a zero level weight reads no bank. The tag lookup, the misses and
+``pix_err``, the OR of the error bits of every line that the lookups touch,
+do not change. A bank left unread keeps its address register and its
+capture takes zero in place of its output word, which is unknown after
+power-up. On the workload the banks make 13,645 reads against B1's 14,160
+(3.6% fewer), and the read share falls from 32.7% to 31.4% of the cycles
+(``make revc-reads``). A lookup loads the address of a bank only for that
+bank's own read, which may wait a few cycles behind a stall, and while a
+line request is open the fill loads every bank's address.
+
+The new gates sit where global placement puts them, next to their sinks,
+and C keeps B0's settings of the tree builder (clusters of 8, skew bound
+0.15 ns). The levers left out:
+
+* Power recovery by downsizing (*Loach-TMU design review*, RC-4). The
+  combinational class draws 2.02 mW in the partition, 0.36 mW of it in
+  repair buffers. Both goals were met with 1.5 mW and 6.9 mW to spare, and
+  every downsized cell takes slack that a later metal change needs, so no
+  recovery was run.
+* An earlier clock at the SRAMs, to drop the hold cells at their inputs.
+  Those cells draw 0.061 mW in each partition, and the lever would move
+  setup margin to the SRAM read path, so it was not taken.
+* Tree settings derived from each level's sink spread. The tree's power
+  fell by 0.89 mW in the partition and 1.14 mW in the top with the sinks
+  that C takes off the free clock, and the leaf buffers of sizes 8 and 16
+  still draw 0.53 mW in the partition. The settings were not changed.
+* Wires that toggle only with a transfer in the top. In B1 the pipes'
+  fragment inputs, the collector's inputs and the level table's broadcast
+  already change only with their own transfers. The north fill register
+  feeds pipes 0 and 1 on the beats of pipes 2 and 3 too. Its fill-data
+  buffers draw about 0.37 mW, and splitting it would save at most half of
+  that for 130 more flops, so it was not taken. C's top keeps B1's RTL.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Run R24 laid out both levels of C from the start at commit fd9387a and
+signed them off. Both levels passed every check but the run table's rows,
+which ``--record`` then added.
+
+.. image:: images/loach_tmu_c.png
+   :width: 600
+   :alt: loach_tmu of revision C routed, with the four partitions in place
+
+The picture is C's routed top, drawn from its merged GDS by ``make
+revc-picture`` as the README's picture of the released top is.
+
+==================================  ================  ================
+Figure                              Revision B1       Revision C
+                                    (R19, top R21)    (R24)
+==================================  ================  ================
+``tmu_pipe`` synthesized cells      11,967            11,766
+``tmu_pipe`` routed cells           15,345            15,250
+``tmu_pipe`` spare cells            432, 11 used      432
+``tmu_pipe`` cell area (um2)        249,652           249,641
+``tmu_pipe`` utilization            60.78%            60.78%
+``tmu_pipe`` setup, slow (ns)       +0.443            +0.281
+``tmu_pipe`` hold, fast (ns)        +0.098            +0.108
+``tmu_pipe`` power (mW)             11.20             8.50
+``loach_tmu`` synthesized cells     6,382             6,385
+``loach_tmu`` routed cells          11,812            11,991
+``loach_tmu`` port buffers          446               446
+``loach_tmu`` cell area (um2)       243,228           242,741
+``loach_tmu`` setup, slow (ns)      +0.927            +0.578
+``loach_tmu`` hold, fast (ns)       +0.047            +0.072
+``loach_tmu`` own power (mW)        8.93              7.15
+unit power (mW)                     53.72             41.13
+==================================  ================  ================
+
+The partition falls by 2.70 mW (24.1%) and the unit by 12.59 mW (23.4%).
+By class the partition's clock network falls by 0.873 mW, its sequential
+class by 1.673 mW, its macros by 0.140 mW and its combinational class by
+0.015 mW. The top's own cells fall by 1.78 mW, of which 1.134 mW is the
+clock network and 0.719 mW the sequential class, while its hold cells
+grow from 114 to 222 and add 0.082 mW. The partition's worst setup path
+runs from ``frag_valid`` into the gate of the fragment skid's output
+register (+0.447 ns in B1's layout), a path that C's patch does not
+change.
+
+Building revision C
+~~~~~~~~~~~~~~~~~~~
+
+``make revc-copy`` copies the sources into ``build/revc/src`` and applies
+the late change's patches, B1's and then C's own, ``revc/*.patch`` in name
+order. The levels ``pipec`` and ``topc`` (``make layout-pipec``,
+``abstract-pipec`` and ``layout-topc``) synthesize the copy and lay it out
+from the start in ``build/tmu_pipe_c`` and ``build/loach_tmu_c``. Their
+flow settings are B0's, with the spare flops' clocks moved after the spare
+step (``flow/common/spare_clocks.tcl``) to the nearest gate of
+``SPARE_CLOCK_GATES``, the gates that the workload opens on fewer than one
+cycle in a hundred. ``make revc-traces`` compares the port traces of C and
+B1 on every locked bench run, and ``make revc-rc3`` runs the case of review
+row RC-3. ``make signoff-revc`` runs all of this, the two sign-off runs
+and the own checks of C's assembly, after building the released changed
+top against which C's top is held. ``make handoff-c`` writes C's hand-off.

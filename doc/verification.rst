@@ -414,6 +414,56 @@ Draw                    Changed      Revision B0    Revision B1
 ``tmu_pipe``, control   19 of 20     19 of 20       20 of 20
 ======================  ===========  =============  =============
 
+Revision C
+----------
+
+Revision C runs on its own copy of the sources (``make revc-copy``), B1's
+copy with C's power patch, and keeps B1's model, cases and bench. It must be
+cycle-equivalent to B1 at the unit's ports, which four own checks show on
+top of the locked bench.
+
+``make revc-traces`` builds the locked bench of each copy with a recorder
+bound to ``loach_tmu`` (``tests/port_trace/``), runs every one of the 12
+locked runs on both and compares the traces cycle by cycle with
+``scripts/compare_traces.py``. Reset, ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` are compared in every cycle, and so are the
+valid and ready of the fragment, pixel, AXI read address and read data
+interfaces. A payload is compared in every cycle whose valid is high. The
+transfer counts of each trace must also equal the bench's own summary.
+``make revc-traces-test`` feeds the comparator bad copies of a real trace
+of B1 and requires it to fail at the exact cycle and signal on a transfer
+delayed by one cycle and on a flipped payload bit on each of the four
+interfaces, on a flipped ready, reset or scan bit and on a truncated or
+unreadable trace, and to pass when only idle payloads differ (33 cases).
+The changed design's copy, which keeps the alpha of error pixels, fails
+the comparison in run ``errors``, on the alpha of an error pixel.
+
+``make revc-rc3`` writes the case of review row RC-3 from B1's model and
+runs it through the locked bench on both copies. A pixel with a zero u
+fraction has its u texels in a clean line and its u + 1 texels in a line
+filled with an error response, on each level in turn, with a clean pixel
+beside them. The script asserts the footprint on the case itself, and the
+bench requires the error bit and a zero alpha. The same case with a
+non-zero alpha expected fails on B1, and the case fails on the changed
+design's copy. A scratch copy of C that took the error bit from the read
+texels alone failed this case, the locked bench and the trace comparison.
+
+``make revc-reads`` counts the reads of every SRAM macro on every locked
+run and compares them with the reads that the rule of zero weights needs,
+derived again in Python from the weights, level weight and far bit of
+every lookup that reaches the banks. C's reads equal the rule's exactly on
+every run, and B1 reads every bank once a lookup. On the workload C makes
+13,645 reads against B1's 14,160. The check also counts lookup addresses
+loaded into a bank that no access then uses, which must be none.
+``make revc-reads-test`` applies the two mutants of C's partition draw
+that change only power, a far footprint read with a zero level weight and
+the address of bank 2 loaded for every lookup, and requires the check to
+fail on each for its own reason.
+
+All four run in ``make signoff-revc``, and the bad-input tests, the case
+and the count's mutants in CI. C's copy passes every run of ``tb/run.sh``
+in Verilator with the checks inside the design.
+
 Known weaknesses
 ----------------
 

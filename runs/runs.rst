@@ -102,6 +102,10 @@ R23    97b3032  all ten    release    \-      0      \-      \-        0      \-
                                                                                           second machine, figures
                                                                                           equal; partitions pass
                                                                                           the extra rules
+R24    fd9387a  pipe c     sign-off   +0.281  0      +0.108  \-        0      249,641     revision C, 8.50 mW,
+                                                                                          PASS after --record
+R24    fd9387a  top c      sign-off   +0.578  0      +0.072  \-        0      242,741     41.13 mW, PASS after
+                                                                                          --record
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -130,3 +134,4 @@ Records
 * ``r21_port_buffers.rst``: buffers at the pins of revision B0's top, trial and closure.
 * ``r22_release.rst``: release 1.2.1, all ten configurations and the whole hand-off from a clean checkout.
 * ``r23_rebuild.rst``: release 1.2.1 rebuilt on a second machine, and the partitions against the extra rules.
+* ``r24_revc.rst``: revision C, B1's power broken down, the levers, trial and closure.
