@@ -88,7 +88,7 @@ $(topc_VIEWS) &: $(pipec_DIR)/$(pipec_VIEW_STAGE).def \
 # port trace comparison's bad inputs
 .PHONY: ci-revc ci-revc-layout ci-revc-early ci-revc-floorplan
 
-ci-revc: ci-revc-early ci-revc-floorplan revc-traces-test revc-rc3 revc-reads-test
+ci-revc: ci-revc-early ci-revc-floorplan revc-traces-test revc-rc3 revc-reads-test revc-victim-test
 
 ci-revc-layout: check-pipec equiv-pipec place-pipec abstract-pipec place-topc check-topc
 

@@ -48,3 +48,10 @@ revc-rc3-b0: revb-copy eco-copy
 	mkdir -p $(REVC_RC3)
 	python3 tests/rc3/make_case.py --root $(REVB_B1_SRC) --out $(REVC_RC3)/$(RC3_CASE).hex
 	tests/rc3/run.sh $(ECO_SRC) $(REVC_RC3)/b0 $(REVC_RC3)/$(RC3_CASE).hex $(RC3_CASE) fail
+
+# the victim order check inside the design, seen to fail on a pointer whose
+# bit 2 reads inverted, which only renumbers the slots
+.PHONY: revc-victim-test
+
+revc-victim-test: revc-copy
+	python3 tests/victim_order/run.py $(REVC_SRC) --work $(REVC_DIR)/victim

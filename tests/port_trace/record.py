@@ -31,6 +31,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 MODULE = HERE / "loach_port_trace.sv"
+VICTIM_CHECK = HERE.parent / "victim_order" / "victim_check.sv"
 TOP = "loach_tmu_tb"
 
 
@@ -40,7 +41,7 @@ def run_name(plusargs):
 
 
 def file_list(src):
-    """The file list of tb/run.sh, in its order, then the trace module."""
+    """The file list of tb/run.sh, in its order, then the trace module and the victim order check."""
     sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     # bash sorts its globs by the collation of the locale; the names here are
     # lower case ASCII with underscores, which C order sorts the same way
@@ -52,7 +53,7 @@ def file_list(src):
     lines += [f"{sram}/RM_IHPSG13_1P_256x32_c2_bm_bist.v", f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     lines += [f"tb/cells/{name}" for name in cells]
     lines += ["tb/tmu_tb_pkg.sv"] + [f"tb/{name}" for name in tb if name != "tmu_tb_pkg.sv"]
-    lines.append(str(MODULE))
+    lines += [str(MODULE), str(VICTIM_CHECK)]
     return lines
 
 
