@@ -485,7 +485,10 @@ Known weaknesses
 * Four mutants still survive the sign-off draws of each design, which build
   the design flattened and run only the bench of its design description. None of them can
   change a port in any cycle, and only the checks inside the design, which
-  that bench must leave out, catch them (section Mutants).
+  that bench must leave out, catch them (section Mutants). In revision C
+  six survive: three that the checks inside the design catch, the victim
+  order that only its own check inside the design sees, and two that
+  change only the bank reads, which ``make revc-reads`` catches.
 
 Mutants
 -------
@@ -579,3 +582,33 @@ Draw                    Changed          150 MHz grade
 ``tmu_pipe``, all       30 of 30         30 of 30
 ``tmu_pipe``, control   19 of 20         19 of 20
 ======================  ===============  ===============
+
+Revision C's draws differ from B1's, because its RTL does. In run R24
+``loach_tmu_c`` caught 28 of 30 and 18 of 20 control mutants, and
+``tmu_pipe_c`` 30 of 30 and 18 of 20. Each survivor was applied by hand to
+a copy of C's sources as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant of C's draws
+     - Fails
+   * - SRAM read enable stuck high (top)
+     - every run, in Verilator and in the simulator: ``tmu_bank_pins_check``
+   * - first synchronizer flop of a partition never reset (top)
+     - every run, in Verilator and in the simulator: ``tmu_sync_check``
+   * - ``access_valid`` never reset (top)
+     - ``tmu_pipe_reset_check``: every simulator run and the Verilator reset
+       run
+   * - victim pointer bit 2 inverted (top)
+     - every run: the victim order check (``tests/victim_order/``), bound in
+       ``make revc-traces`` and ``make revc-reads``. The mutated order only
+       renumbers the 16 slots, so no port shows it: the traces of C and of
+       C with the mutant are equal in all 12 runs.
+   * - far footprint read with a zero level weight (partition)
+     - ``make revc-reads``: more reads than the rule of zero weights needs
+   * - address of bank 2 loaded for every lookup (partition)
+     - ``make revc-reads``: lookup addresses that no access uses
+
+``make revc-victim-test`` and ``make revc-reads-test``, in CI, apply the last
+three to a copy of C and require their checks to fail.
