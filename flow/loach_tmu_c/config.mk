@@ -25,3 +25,6 @@ export PORT_BUFFER_SKIP = clk
 export PORT_BUFFER_INPUT = sg13g2_buf_2
 export PORT_BUFFER_OUTPUT = sg13g2_buf_4
 export PORT_BUFFER_REACH = 100
+
+# clock tree of buffers alone
+include $(PROJECT_DIR)/flow/loach_tmu_c/cts.mk
