@@ -86,19 +86,19 @@ loach_tmu_c,bench_held_fragments,64
 loach_tmu_c,bench_hit_latency_cycles,17
 loach_tmu_c,bench_hit_pixels_per_cycle,2
 loach_tmu_c,bench_throttled_pixels_per_cycle,1.75
-loach_tmu_c,cell_area_um2,242741
+loach_tmu_c,cell_area_um2,242473
 loach_tmu_c,core_area_um2,3.64209e+06
 loach_tmu_c,die_area_um2,3.72704e+06
 loach_tmu_c,excepted_endpoints,1224
 loach_tmu_c,exceptions,8
-loach_tmu_c,hold_slack_ns,0.072092
+loach_tmu_c,hold_slack_ns,0.0743
 loach_tmu_c,max_delays_ns,37.299
 loach_tmu_c,period_ns,7.299
-loach_tmu_c,power_mw,41.1332
-loach_tmu_c,setup_slack_ns,0.577702
+loach_tmu_c,power_mw,41.2074
+loach_tmu_c,setup_slack_ns,0.479953
 loach_tmu_c,synth_cells,6385
 loach_tmu_c,timed_endpoints,13439
-loach_tmu_c,wire_length_um,1.46367e+06
+loach_tmu_c,wire_length_um,1.46378e+06
 loach_tmu_eco,bench_fill_next_hit_cycles,2
 loach_tmu_eco,bench_fill_to_pixel_north_cycles,12
 loach_tmu_eco,bench_fill_to_pixel_south_cycles,13
