@@ -625,9 +625,9 @@ one. At the ports C behaves as B1 in every cycle of every locked bench run.
 Figure                                      Revision B1          Revision C
                                             (run R21)            (run R24)
 ==========================================  ===================  ===================
-top setup slack, slow corner                +0.927 ns            +0.578 ns
-top hold slack, fast corner                 +0.047 ns            +0.072 ns
-power on the workload, typical corner       53.72 mW             41.13 mW
+top setup slack, slow corner                +0.927 ns            +0.480 ns
+top hold slack, fast corner                 +0.047 ns            +0.074 ns
+power on the workload, typical corner       53.72 mW             41.21 mW
 partition power, typical corner             11.20 mW             8.50 mW
 static drop, VDD, both levels               0.093%               0.078%
 ==========================================  ===================  ===================

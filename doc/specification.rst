@@ -1584,7 +1584,7 @@ PW-7   spare flops behind the nearest quiet gate     0.21 (partition),     0.218
        (``SPARE_CLOCK_GATES``)                       0.71 (top)            0.722 to 0.009
 \      the tree, with 296 fewer free-clock sinks     not estimated         2.025 to 1.138
        in the partition and 121 fewer in the top                           (partition),
-                                                                           2.565 to 1.429
+                                                                           2.565 to 1.526
                                                                            (top)
 =====  ============================================  ====================  ==============
 
@@ -1604,7 +1604,7 @@ line request is open the fill loads every bank's address.
 
 The new gates sit where global placement puts them, next to their sinks,
 and C keeps B0's settings of the tree builder (clusters of 8, skew bound
-0.15 ns). The levers left out:
+0.15 ns), with the top's tree held to buffers as B0's is. The levers left out:
 
 * Power recovery by downsizing (*Loach-TMU design review*, RC-4). The
   combinational class draws 2.02 mW in the partition, 0.36 mW of it in
@@ -1630,7 +1630,9 @@ Measured figures
 
 Run R24 laid out both levels of C from the start at commit fd9387a and
 signed them off. Both levels passed every check but the run table's rows,
-which ``--record`` then added.
+which ``--record`` then added. The top was laid out again with its tree of
+buffers at commit bfcc4d0 and signed off once more, and its figures below
+are from that layout.
 
 .. image:: images/loach_tmu_c.png
    :width: 600
@@ -1652,21 +1654,25 @@ Figure                              Revision B1       Revision C
 ``tmu_pipe`` hold, fast (ns)        +0.098            +0.108
 ``tmu_pipe`` power (mW)             11.20             8.50
 ``loach_tmu`` synthesized cells     6,382             6,385
-``loach_tmu`` routed cells          11,812            11,991
+``loach_tmu`` routed cells          11,812            11,874
 ``loach_tmu`` port buffers          446               446
-``loach_tmu`` cell area (um2)       243,228           242,741
-``loach_tmu`` setup, slow (ns)      +0.927            +0.578
-``loach_tmu`` hold, fast (ns)       +0.047            +0.072
-``loach_tmu`` own power (mW)        8.93              7.15
-unit power (mW)                     53.72             41.13
+``loach_tmu`` cell area (um2)       243,228           242,473
+``loach_tmu`` setup, slow (ns)      +0.927            +0.480
+``loach_tmu`` hold, fast (ns)       +0.047            +0.074
+``loach_tmu`` own power (mW)        8.93              7.23
+unit power (mW)                     53.72             41.21
 ==================================  ================  ================
 
-The partition falls by 2.70 mW (24.1%) and the unit by 12.59 mW (23.4%).
+The partition falls by 2.70 mW (24.1%) and the unit by 12.51 mW (23.3%).
 By class the partition's clock network falls by 0.873 mW, its sequential
 class by 1.673 mW, its macros by 0.140 mW and its combinational class by
-0.015 mW. The top's own cells fall by 1.78 mW, of which 1.134 mW is the
+0.015 mW. The top's own cells fall by 1.71 mW, of which 1.038 mW is the
 clock network and 0.719 mW the sequential class, while its hold cells
-grow from 114 to 222 and add 0.082 mW. The partition's worst setup path
+grow from 114 to 192 and add 0.069 mW. Left free, the tree builder built
+C's top of 509 inverters, and the top's timing model then read up to
+7.5 ps from the level at the slow corner, against the bound of 5 ps. B0's
+top tree is of buffers alone, so C's top lists the buffers to the tree
+builder (``flow/loach_tmu_c/cts.mk``), and its model lies within 3.4 ps. The partition's worst setup path
 runs from ``frag_valid`` into the gate of the fragment skid's output
 register (+0.447 ns in B1's layout), a path that C's patch does not
 change.

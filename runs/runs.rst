@@ -104,8 +104,10 @@ R23    97b3032  all ten    release    \-      0      \-      \-        0      \-
                                                                                           the extra rules
 R24    fd9387a  pipe c     sign-off   +0.281  0      +0.108  \-        0      249,641     revision C, 8.50 mW,
                                                                                           PASS after --record
-R24    fd9387a  top c      sign-off   +0.578  0      +0.072  \-        0      242,741     41.13 mW, PASS after
-                                                                                          --record
+R24    fd9387a  top c      sign-off   +0.578  0      +0.072  \-        0      242,741     41.13 mW; its model
+                                                                                          7.5 ps from the level
+R24    bfcc4d0  top c      sign-off   +0.480  0      +0.074  \-        0      242,473     buffer tree, model
+                                                                                          3.4 ps, 41.21 mW, PASS
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
