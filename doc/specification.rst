@@ -1677,6 +1677,23 @@ runs from ``frag_valid`` into the gate of the fragment skid's output
 register (+0.447 ns in B1's layout), a path that C's patch does not
 change.
 
+Power tables
+~~~~~~~~~~~~
+
+The tables below are written by ``make revc-power-tables`` from the
+sign-off runs of B1 and C, each level's run of R23 and R24, with every
+figure in mW unless a column says otherwise.
+
+Partition
+.........
+
+.. include:: power/tmu_pipe.rst
+
+Top
+...
+
+.. include:: power/loach_tmu.rst
+
 Building revision C
 ~~~~~~~~~~~~~~~~~~~
 
