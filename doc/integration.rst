@@ -783,7 +783,9 @@ cleanly and their abstracts passing the LEF and drop-in checks. In run R22,
 after B0's top was laid out again with its port buffers, ``make -k
 handoff`` built all five designs from a clean checkout after ``make
 signoff`` and exited 0, 226 files of 1,665 MB in 301 s, every view of B0
-and B1 included.
+and B1 included. In run R25 ``make -k handoff`` built all six designs from a clean
+checkout after ``make signoff`` and exited 0, 272 files of 2,006.6 MB in
+421 s, with C's timing models within 3.4 ps of the level.
 
 The block as a hard macro
 -------------------------

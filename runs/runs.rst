@@ -108,6 +108,10 @@ R24    fd9387a  top c      sign-off   +0.578  0      +0.072  \-        0      24
                                                                                           7.5 ps from the level
 R24    bfcc4d0  top c      sign-off   +0.480  0      +0.074  \-        0      242,473     buffer tree, model
                                                                                           3.4 ps, 41.21 mW, PASS
+R25    c7db6ab  all 12     release    \-      0      \-      \-        0      \-          release 1.3, PASS on
+                                                                                          all twelve; ten DEFs
+                                                                                          equal R23; handoff
+                                                                                          complete
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -137,3 +141,4 @@ Records
 * ``r22_release.rst``: release 1.2.1, all ten configurations and the whole hand-off from a clean checkout.
 * ``r23_rebuild.rst``: release 1.2.1 rebuilt on a second machine, and the partitions against the extra rules.
 * ``r24_revc.rst``: revision C, B1's power broken down, the levers, trial and closure.
+* ``r25_release.rst``: release 1.3, all twelve configurations and the whole hand-off from a clean checkout.
