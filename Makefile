@@ -461,3 +461,4 @@ drc-extra-c:
 -include grade/grade.mk
 -include revb/revb.mk
 -include revc/revc.mk
+-include revd/revd.mk
