@@ -1,41 +1,5 @@
 #!/usr/bin/env python3
-"""Compare two port traces of loach_tmu cycle by cycle.
-
-Revision C must be cycle-equivalent to revision B1 at the unit's ports. The
-traces come from tests/port_trace/record.py, which binds
-tests/port_trace/loach_port_trace.sv to loach_tmu in the locked bench and
-writes one line a rising edge of clk. Give two trace files, or two folders
-with one NAME.trace a bench run and runs.txt listing the runs in order.
-
-What is compared, in every cycle from the first rising edge to the last:
-
-* every cycle, whatever the handshakes do: rst_n, scan_en, test_mode,
-  scan_in and scan_out. The inputs are the bench's stimulus, so a
-  difference there means the two runs were not driven alike; scan_out is
-  tied to zero in the RTL and must stay so (clk is the sampling event and
-  is not a column);
-* every cycle, the valid and the ready of each transfer interface of the
-  ports: fragments (frag_valid, frag_ready; configuration packets travel on
-  this handshake with frag_cfg high, there is no separate one), pixels
-  (pix_valid, pix_ready), AXI read address (m_axi_arvalid, m_axi_arready)
-  and AXI read data (m_axi_rvalid, m_axi_rready);
-* the payload of an interface only in the cycles whose valid is high
-  (valid is compared first, so it is then high in both): frag_cfg,
-  frag_keep, frag_data; pix_keep, pix_err, pix_data; m_axi_arid,
-  m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_araddr; m_axi_rid,
-  m_axi_rresp, m_axi_rlast, m_axi_rdata. A payload in a cycle whose valid
-  is low is not compared, since C may hold values on idle cycles.
-
-The comparison fails (exit 1) at the first difference, printing the run,
-the cycle, the signal and both values. It also fails on a missing or empty
-trace, a line it cannot parse (wrong field count, a digit count that does
-not fit the column's width, a cycle number out of order), a header with
-other columns or widths than the other trace or than the list above, a
-trace without its end line or whose end line gives another count, different
-run lists and different lengths. On success it prints one line a run with
-its cycles and the transfers (valid and ready high at the edge) of each
-interface.
-"""
+"""Compare two port traces of loach_tmu cycle by cycle."""
 
 import argparse
 import re
@@ -44,7 +8,8 @@ from pathlib import Path
 
 MAGIC = "# loach_tmu port trace 1"
 
-# (interface, valid, ready, payload columns)
+# (interface, valid, ready, payload columns); configuration packets share
+# the fragments' handshake with frag_cfg high
 INTERFACES = (
     ("frag", "frag_valid", "frag_ready", ("frag_cfg", "frag_keep", "frag_data")),
     ("pix", "pix_valid", "pix_ready", ("pix_keep", "pix_err", "pix_data")),
@@ -52,6 +17,9 @@ INTERFACES = (
      ("m_axi_arid", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr")),
     ("r", "m_axi_rvalid", "m_axi_rready", ("m_axi_rid", "m_axi_rresp", "m_axi_rlast", "m_axi_rdata")),
 )
+# compared whatever the handshakes do: the inputs are the bench's stimulus,
+# so a difference means the runs were not driven alike, and scan_out is tied
+# to zero in the RTL
 EVERY_CYCLE = ("rst_n", "scan_en", "test_mode", "scan_in", "scan_out")
 HANDSHAKES = tuple(name for _, valid, ready, _ in INTERFACES for name in (valid, ready))
 PAYLOADS = tuple(name for _, _, _, payload in INTERFACES for name in payload)
@@ -197,6 +165,7 @@ def compare_pair(run, path_a, path_b):
                 if a[signal] != b[signal]:
                     differ(signal, f" ({name} interface: A valid={a[valid]} ready={a[ready]}, "
                                    f"B valid={b[valid]} ready={b[ready]})")
+        # a payload only with its valid high, since C may hold other values on idle cycles
         for name, valid, ready, payload in INTERFACES:
             if a[valid] != "0":
                 for signal in payload:
@@ -230,8 +199,7 @@ def run_list(folder, label):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0],
-                                     formatter_class=argparse.RawDescriptionHelpFormatter, epilog=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("a", type=Path, help="trace file or folder A (the reference, B1)")
     parser.add_argument("b", type=Path, help="trace file or folder B (the revision under test, C)")
     parser.add_argument("--summary", type=Path, help="write the per-run lines here as well")

@@ -1,22 +1,5 @@
 #!/usr/bin/env python3
-"""Record the port trace of loach_tmu in every locked bench run of a source tree.
-
-The tree is a copy such as B1's (make revb-copy) or C's (make revc-copy),
-with rtl/ tb/ tests/ and design.json. Its bench is compiled in Verilator as
-tb/run.sh compiles it (the same file list, defines and flags), with
-tests/port_trace/loach_port_trace.sv added, which binds itself to loach_tmu.
-Every run of the tree's design.json ("bench" -> "plusargs") is then run from
-the tree's root, as tb/run.sh runs it, with +port_trace=OUT/NAME.trace,
-where NAME is the run's name as tb/run.sh writes it (test=random,seed=1).
-
-OUT/runs.txt lists the runs in order and OUT/bench.txt gives each run's
-bench verdict. The trace's transfer counts are checked against the bench's
-own BENCH SUMMARY (fragment beats in, pixel beats out, line reads), so a
-trace sampled at the wrong moment is refused here.
-
-Exit 0 when every run passed the bench and its counts agree, else 1; the
-traces are written either way.
-"""
+"""Record the port trace of loach_tmu in every locked bench run of a source tree."""
 
 import argparse
 import concurrent.futures
@@ -31,6 +14,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 MODULE = HERE / "loach_port_trace.sv"
+PIXEL_MODULE = HERE / "loach_pixel_trace.sv"
 VICTIM_CHECK = HERE.parent / "victim_order" / "victim_check.sv"
 TOP = "loach_tmu_tb"
 
@@ -40,8 +24,16 @@ def run_name(plusargs):
     return re.sub(r" \+", ",", re.sub(r"^\+", "", plusargs))
 
 
-def file_list(src):
-    """The file list of tb/run.sh, in its order, then the trace module and the victim order check."""
+def macro_models(src):
+    """The macro models that the tree's tb/run.sh compiles, in its order."""
+    names = re.findall(r'^\s*echo\s+"\$sram/([A-Za-z0-9_]+\.v)"', (src / "tb" / "run.sh").read_text(), re.M)
+    if not names:
+        raise SystemExit(f"FAIL no macro model named in {src / 'tb' / 'run.sh'}")
+    return names
+
+
+def file_list(src, pixels):
+    """The file list of tb/run.sh, in its order, then the trace modules and the victim order check."""
     sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     # bash sorts its globs by the collation of the locale; the names here are
     # lower case ASCII with underscores, which C order sorts the same way
@@ -50,20 +42,21 @@ def file_list(src):
     cells = sorted(p.name for p in (src / "tb" / "cells").glob("*.v"))
     lines = ["+define+FUNCTIONAL", "rtl/tmu_pkg.sv"]
     lines += [f"rtl/{name}" for name in rtl if name != "tmu_pkg.sv"]
-    lines += [f"{sram}/RM_IHPSG13_1P_256x32_c2_bm_bist.v", f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+    lines += [f"{sram}/{name}" for name in macro_models(src)]
     lines += [f"tb/cells/{name}" for name in cells]
     lines += ["tb/tmu_tb_pkg.sv"] + [f"tb/{name}" for name in tb if name != "tmu_tb_pkg.sv"]
-    lines += [str(MODULE), str(VICTIM_CHECK)]
+    lines += [str(MODULE)] + ([str(PIXEL_MODULE)] if pixels else []) + [str(VICTIM_CHECK)]
     return lines
 
 
-def build(src, build_dir, jobs):
+def build(src, build_dir, jobs, pixels, slots):
     (build_dir / "logs").mkdir(parents=True, exist_ok=True)
     files = build_dir / "files.f"
-    files.write_text("\n".join(file_list(src)) + "\n")
+    files.write_text("\n".join(file_list(src, pixels)) + "\n")
     log = build_dir / "logs" / "build.log"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps",
                "--x-assign", "unique", "--x-initial", "unique", "--top-module", TOP,
+               f"+define+VICTIM_SLOTS={slots}",
                "-f", str(files), "-Mdir", str(build_dir / "verilator"), "-j", str(jobs)]
     print(f"building {src} in {build_dir / 'verilator'}", flush=True)
     with open(log, "w") as handle:
@@ -100,13 +93,28 @@ def trace_counts(path):
     return (lines, counts) if ended else None
 
 
-def run_one(binary, src, out, log_dir, plusargs, period, extra):
+def unit_beats(path):
+    """Output beats of a pixel trace, or None if it has no end line."""
+    beats = 0
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            beats += line.startswith("unit ")
+            ended = ended or line.startswith("# end ")
+    return beats if ended else None
+
+
+def run_one(binary, src, out, log_dir, plusargs, period, extra, pixels):
     name = run_name(plusargs)
     trace = out / f"{name}.trace"
-    if trace.exists():
-        trace.unlink()
+    pixel_trace = out / f"{name}.pixels"
+    for old in (trace, pixel_trace):
+        if old.exists():
+            old.unlink()
     log = log_dir / f"verilator.{name}.log"
     args = plusargs.split() + shlex.split(extra) + [f"+period_ns={period}", f"+port_trace={trace}"]
+    if pixels:
+        args.append(f"+pixel_trace={pixel_trace}")
     start = time.time()
     with open(log, "w") as handle:
         status = subprocess.run([str(binary)] + args, cwd=src, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -118,9 +126,14 @@ def run_one(binary, src, out, log_dir, plusargs, period, extra):
     if not passed:
         first = next((line for line in body if re.search(r"BENCH FAIL|%Error|Error", line)), body[-1] if body else "")
         problems.append(f"bench exit {status}: {first}")
+    if pixels:
+        # the bench's own words, for the pixel comparison to judge a run cut short
+        verdict = [line for line in body if line.startswith("BENCH ")]
+        (out / f"{name}.bench").write_text("".join(f"{line}\n" for line in verdict) + f"exit {status}\n")
     counted = trace_counts(trace) if trace.exists() else None
     if counted is None:
         problems.append("trace missing or without its end line")
+    # a trace sampled at the wrong moment shows in its transfer counts
     summary = re.search(r"BENCH SUMMARY .*beats_in=(\d+) beats_out=(\d+) reads=(\d+)/(\d+)/(\d+)/(\d+) cycles=(\d+)", text)
     if passed and counted and summary:
         lines, counts = counted
@@ -129,6 +142,10 @@ def run_one(binary, src, out, log_dir, plusargs, period, extra):
         if (counts["frag"], counts["pix"], counts["ar"]) != (beats_in, beats_out, reads):
             problems.append(f"trace counts frag {counts['frag']} pix {counts['pix']} ar {counts['ar']} "
                             f"against the bench's beats_in {beats_in} beats_out {beats_out} reads {reads}")
+        if pixels:
+            beats = unit_beats(pixel_trace) if pixel_trace.exists() else None
+            if beats != beats_out:
+                problems.append(f"pixel trace holds {beats} output beats against the bench's beats_out {beats_out}")
     elif passed:
         problems.append("no BENCH SUMMARY line")
     detail = ""
@@ -144,7 +161,11 @@ def main():
     parser.add_argument("out", type=Path, help="folder for the traces, runs.txt and bench.txt")
     parser.add_argument("--build", type=Path, required=True, help="own build folder")
     parser.add_argument("--runs", nargs="*", help="plusarg sets instead of design.json's")
-    parser.add_argument("--jobs", type=int, default=min(os.cpu_count() or 1, 12))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--victim-slots", type=int, default=16, choices=(16, 32),
+                        help="slots of the victim order check, the cache lines of the tree's pipe")
+    parser.add_argument("--pixel-trace", action="store_true",
+                        help="also write NAME.pixels (pixels of each pipe and of the unit) and NAME.bench")
     args = parser.parse_args()
 
     src = args.src.resolve()
@@ -158,17 +179,19 @@ def main():
         print("FAIL two runs share a name")
         return 1
 
-    binary = build(src, build_dir, args.jobs)
+    binary = build(src, build_dir, args.jobs, args.pixel_trace, args.victim_slots)
     if binary is None:
         return 1
     out.mkdir(parents=True, exist_ok=True)
-    for old in out.glob("*.trace"):
-        old.unlink()
+    for pattern in ("*.trace", "*.pixels", "*.bench"):
+        for old in out.glob(pattern):
+            old.unlink()
     (out / "runs.txt").write_text("".join(f"{name}\n" for name in names))
 
     extra = os.environ.get("RUN_ARGS", "")
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda run: run_one(binary, src, out, build_dir / "logs", run, period, extra), runs))
+        results = list(pool.map(lambda run: run_one(binary, src, out, build_dir / "logs", run, period, extra,
+                                                    args.pixel_trace), runs))
 
     failed = 0
     report = []

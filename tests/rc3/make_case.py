@@ -1,41 +1,5 @@
 #!/usr/bin/env python3
-"""Write the case rc3_ufrac: the error bit of a pixel whose u fraction is zero.
-
-A pixel whose u fraction is zero on a level gives its u + 1 texels a weight
-of zero there, but its error bit is still the OR of the error bits of the
-lines of all eight texels (Loach-TMU interface, Sampling). In this case
-the u texels of such a level lie in a clean line and its u + 1 texels in
-the next tile, whose line is filled with an error response (an R beat with
-RRESP SLVERR), and every texel of the pixel's other level is clean. So the
-pixel's only error is a line that contributes nothing to its colour. B1
-reads all eight texels, fills that line and gives pix_err 1 and alpha 0;
-revision C must give the same, and make the same line reads.
-
-The case is built with the model and the case generator of a source tree
-(--root, B1's copy): gen_cases.Case writes the records in the bench's
-format, with the EXPECT records and the FILLS counts from the model, so the
-locked bench checks each pixel and each pipe's line reads. The script also
-asserts on the case itself that its footprints are as described, so that
-a change of the model, the memory's error rule or the addressing cannot
-leave a case that no longer tests the rule:
-
-* P0: level L0 of the pixel has u fraction 0; its (u0, v0) and (u0, v1)
-  texels lie in one clean line, its (u1, v0) and (u1, v1) texels in one
-  other line that answers one beat with an error; both texels of each
-  column lie in the same line; the four texels of level L1 are in clean
-  lines;
-* P1: the same on level L1, with level L0 clean;
-* Q: a control with u fraction 0 and every line clean;
-* the expected pixel of each P lane has error bit 1 and alpha 0, the same
-  R, G and B as the pixel with no error, whose alpha is not zero; each Q
-  lane has error bit 0 and that non-zero alpha;
-* the line of the u + 1 texels is requested (a fill) in every pipe that
-  first reads the pixel, and hit in a pipe that reads it again.
-
---bad-out writes the same case with the alpha of every error lane put
-back to the clean pixel's (what the changed design, B0, gives), which the
-locked bench must refuse.
-"""
+"""Write the case rc3_ufrac: the error bit of a pixel whose u fraction is zero."""
 
 import argparse
 import random
@@ -94,6 +58,9 @@ def describe(model, table, word, err_shift):
 
 def error_on(levels, index):
     """Level index has u fraction 0, clean u line, bad u + 1 line; the other level is clean."""
+    # The u + 1 texels weigh nothing at u fraction 0, yet their line's error
+    # still sets the pixel's error bit (Loach-TMU interface, Sampling), so the
+    # pixel's only error is a line that adds nothing to its colour.
     here, other = levels[index], levels[1 - index]
     return (here["fu"] == 0 and here["fv"] != 0 and here["columns"]
             and len(here["u_lines"]) == 1 and len(here["u1_lines"]) == 1
@@ -146,7 +113,9 @@ def main():
     q = find(gen, model, case, view, 0, rng, control)
     roles = {p0: "P0", p1: "P1", q: "Q"}
 
-    # the facts of each fragment, asserted again on the final table
+    # The facts of each fragment are asserted again on the final table, so
+    # that a change of the model, the memory's error rule or the addressing
+    # cannot leave a case that no longer tests the rule.
     facts = {}
     for word, role in roles.items():
         result, clean, levels = describe(model, case.tmu.table, word, ERR_SHIFT)
@@ -220,6 +189,7 @@ def main():
     print(f"rc3: {error_lanes} error lanes with alpha 0 (P0, P1), {len(lanes) - error_lanes} clean lanes (Q); "
           f"u + 1 line filled {fills_seen}, read again as hits {hits_seen}")
 
+    # the error lanes with their clean alpha, as B0 gives them, for the bench to refuse
     if args.bad_out:
         bad_lines = []
         changed = 0
