@@ -590,3 +590,148 @@ clock. A configuration packet arrives only with the pipe empty, so the
 gated window corners and tag state load exactly when B1's load enables
 did. The tag state gate opens on a request, a fill write or a
 configuration packet, the only events that change a valid or error bit.
+
+Derivative D
+------------
+
+The plan of derivative D and its locked limits were worked through before
+D was laid out, and the plan was fixed as the table states. The
+*Loach-TMU specification*, section Derivative D: a 32-line cache on
+512 x 32 banks, describes the derivative. Run R26 lays out and signs off D
+at both levels, and each row stays open until its test or run is recorded
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 25 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - RD-1
+     - The locked cases count each pipe's line fills, and the DR-6 case puts
+       the round-robin pointer on a line that the same footprint hit after
+       16 fills. In D the same 16 fills leave the pointer on an empty slot
+       16, so the replay sends no second request, D makes one read fewer
+       than the case expects and the bench fails. The DR-1 hold and release
+       cases lose their hazard in the same way.
+     - serious
+     - D's patch sets the model to 32 slots and regenerates the cases from
+       it, with enough leading fills in the DR-1 and DR-6 cases to wrap the
+       32-slot pointer. D's cases may differ from C's only in the fill
+       counts, those leading fills and the expected latency.
+     - The locked bench on D's copy with D's cases (``make revd-tb``), whose
+       internal checks show DR-1 and DR-6 reaching their hazards; the case
+       check (``make revd-cases``), seen to fail on cases that differ
+       elsewhere (``make revd-cases-test``).
+     - open: no result on D recorded yet.
+   * - RD-2
+     - If the 32-line compare takes the spare cycle, hit latency is 18, but
+       every latency probe of the locked bench requires exactly 17 and the
+       fill probes come one cycle later than the cases expect. A registered
+       hit vector held across a fill would also read an evicted line as
+       the new one.
+     - serious
+     - The model's depth and the cases' expected latency change in D's
+       patch, which the case check of RD-1 covers, and every lookup held in
+       either tag cycle compares again after each fill.
+     - The locked bench's latency probes on D (``make revd-tb``); the DR-6
+       case through a split tag stage, if one is built.
+     - open: no result on D recorded yet.
+   * - RD-3
+     - C's column of four banks with two capture channels is
+       4 x 191.34 + 2 x 128.52 + 12.50 = 1,034.9 um tall with the
+       512 x 32 macro. A square core of that height leaves 752,137 um2
+       beside the banks, 38.6% for the plan's 290,000 um2 of cells.
+     - serious
+     - The banks sit in two rows, 0 and 1 on the north edge with their pins
+       facing south and 2 and 3 on the south edge with their pins facing
+       north, pushed to the west edge (853.28 um wide), with the capture
+       bands along the pin rows and the lerp array and front end between
+       them.
+     - D's floorplan check with its bank rows, utilization and aspect
+       (``make floorplan-check-piped`` and ``make
+       floorplan-check-piped-routed``); congestion and timing of D's placed
+       and routed partition.
+     - open: no result on D recorded yet.
+   * - RD-4
+     - The 512 x 32 macro takes 36.0 pJ a read and 42.3 pJ a write at the
+       typical corner, against 26.0 and 33.4 pJ. At C's bank activity the
+       four banks draw about 2.97 mW instead of 2.19 mW, and the partition
+       comes to about 9.9 mW against its goal of 10.0 mW before its larger
+       tree.
+     - serious
+     - The estimate is computed from the Liberty and C's power tables
+       (``scripts/sram_budget.py``). C's omitted levers are planned: tree
+       settings from each level's sink spread, downsizing with the 0.4 ns
+       margin, the hold cells removed by the early macro clock, and a
+       skipped read of a repeated word if its measured rate pays.
+     - D's power tables by class, unit and bank beside C's; sign-off's
+       ``power_mw`` goals at both levels.
+     - open: no result on D recorded yet.
+   * - RD-5
+     - C has 4 x 460 flops in a partition. D adds 448 tag, valid and error
+       flops, a few pointer and address bits and about 8 spares, about
+       2,300 flops or 575 a chain with four chains, under 600 but without
+       room for a later change.
+     - minor
+     - Five chains of about 460 flops in a partition, ``scan_in[4:0]`` and
+       ``scan_out[4:0]``, and 28 chains at the top's pins.
+     - The floorplan check's chain lengths and the shift simulation through
+       every chain of D.
+     - open: no result on D recorded yet.
+   * - RD-6
+     - The plan sized the core to 56% of the core less the SRAM area and
+       the halos, while the specification's utilization is the cell area
+       over the core less the SRAM area only. Sized the plan's way, the
+       routed partition would fall under 56% on the specification's
+       measure.
+     - minor
+     - Utilization is the cell area over the core area less the SRAM area,
+       at least 56% as routed, and the outline is sized for 58% on that
+       measure.
+     - The floorplan check's utilization of D's routed partition (``make
+       floorplan-check-piped-routed``).
+     - open: no result on D recorded yet.
+   * - RD-7
+     - With the test-mode mask behind the capture register, a capture cycle
+       in test mode loads the disabled macro's unknown word into 128 flops,
+       which DR-5's check forbids. With the mask on the gate alone, flops
+       without reset keep an unknown power-up value, and the locked
+       test-mode run requires zero pixels. A zero-weight texel from such a
+       flop also gives an unknown product in simulation.
+     - minor
+     - The test-mode mask and the skip of an unread bank both act on the
+       capture gate's enable, and the capture flops reset to zero.
+     - The test-mode unknown check of DR-5 on D, requiring the capture
+       flops to keep their value through a test-mode capture; the locked
+       test-mode run and the four-state simulation after reset on D.
+     - open: no result on D recorded yet.
+   * - RD-8
+     - Pipe 0 fills line A with one SLVERR beat, and a later read of A
+       would answer OKAY. After 16 more fills C has evicted A and reads it
+       again, so its next pixel on A is clean, while D still holds A with
+       its error bit and gives ``pix_err`` and a zero alpha. The bench's
+       memory answers an address the same way every time and cannot show
+       this.
+     - minor
+     - A line keeps its error bit until it is replaced, and D equals C only
+       where every read of a line gets the same answer. The specification
+       and the interface say so.
+     - The pixel comparison of D against C on every locked bench run
+       (``make revd-pixels``) and D's own cases (``make revd-own``).
+     - open: no result on D recorded yet.
+
+These cases were worked through derivative D without finding a fault: the
+macro sizes and the 9-bit bank address {slot, quad}, the 26-bit tag at six
+clip levels, misses and fills over 32 slots with the bound of four fills,
+configuration packets invalidating one level's lines, reset, AXI error
+marking and RID routing, the cell count against its ceiling, the top at
+1.5:1 with channels under 50 um, the macro's pulse width at 7.299 ns, and
+the IR drop with the larger banks. The read path, the paths into the
+macro's inputs, hold at the SRAM inputs and at the capture flops with the
+early macro clock were recomputed from the Liberty, as the specification
+gives them.

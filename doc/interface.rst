@@ -488,3 +488,48 @@ pipe's own rate on hits, one pixel every two cycles.
 The workload run measures the three figures as
 ``fill_to_pixel_north_cycles``, ``fill_to_pixel_south_cycles`` and
 ``fill_next_hit_cycles``.
+
+Derivative D
+------------
+
+Derivative D (the *Loach-TMU specification*, section Derivative D: a
+32-line cache on 512 x 32 banks) has the ports, formats and rules of this
+document with the differences below.
+
+Each pipe has 32 lines of 8 x 8 texels, numbered as slots 0 to 31, and the
+replacement pointer moves on modulo 32. The other rules of section Cache
+hold unchanged. A pipe therefore reads from memory only the lines that it
+does not hold among its last 32, and D makes fewer AXI reads than the
+released design on a stream that reuses more than 16 lines a pipe.
+
+A line keeps its error bit until it is replaced. Where memory answers
+every read of a line the same way, D gives the released design's pixels in
+the same order, with the same keep, error bits and data, and only the
+cycles and the AXI reads differ. With a memory whose answer changes, D can
+report an error on a pixel that the released design, having fetched the
+line again, reports clean. A line that came with an error response is
+fetched again only after the 32nd line request of its pipe after its own,
+a configuration packet for its level or a reset.
+
+The hit latency is 17 cycles, and the figures of sections Timing of a hit,
+Holding under back-pressure and Timing of a fill are those of the released
+design, while D's tag stage takes one cycle. If it takes the spare cycle
+of the pipeline, the hit latency becomes 18, the bound, and those figures
+are given again at D's RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 28, 28
+     - scan chains; bits 5p+4 to 5p belong to ``u_pipe<p>``, bits 27 to
+       20 to the top's own flops
+
+A partition of D has five chains, ``scan_in[4:0]`` and ``scan_out[4:0]``,
+of at most 600 flops each. D's partition and top have new outlines, which
+are given here at D's RTL freeze.

@@ -1710,3 +1710,315 @@ B1 on every locked bench run, and ``make revc-rc3`` runs the case of review
 row RC-3. ``make signoff-revc`` runs all of this, the two sign-off runs
 and the own checks of C's assembly, after building the released changed
 top against which C's top is held. ``make handoff-c`` writes C's hand-off.
+
+Derivative D: a 32-line cache on 512 x 32 banks
+-----------------------------------------------
+
+Derivative D is revision C with twice the texture cache in each pipe, for
+image generators whose terrain passes touch more than 16 lines a pipe. Each
+pipe holds 32 lines of 8 x 8 texels in four
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` banks, so the unit still has 16 macros.
+Everything else is C's: the ports and their values, the level table, the
+AXI master and the fill bus, the alpha of error pixels, C's power levers,
+revision B's spare clusters and the top's port buffers. D is not a drop-in
+for the released top, because its partition and top have new outlines and
+its top has more scan ports. Its levels are ``tmu_pipe_d`` and
+``loach_tmu_d``. The released designs, the grade, B0, B1 and C are
+unchanged.
+
+Targets of D
+~~~~~~~~~~~~
+
+The functional and scan clocks, the uncertainties, the on-chip variation,
+the corners, the port delays, the IR split and the routing layers are those
+of section Targets. The table gives the targets that D changes or adds.
+
+=============================  ==============================================
+Item                           Target
+=============================  ==============================================
+cache of each pipe             32 lines of 8 x 8 texels in four 512 x 32
+                               banks
+hit latency                    at most 18 cycles, and 17 while the tag stage
+                               takes one cycle
+hit throughput                 2 pixels per cycle on the locked workload
+partition utilization          standard-cell area at least 56% of the core
+                               area less the SRAM area, on the routed
+                               database
+partition outline              new, near square, at most 1.1:1, fixed at
+                               D's RTL freeze
+die outline                    new, 1.5:1, channels at most 50 um wide,
+                               fixed at D's RTL freeze
+scan chains                    five in a partition and eight in the top, 28
+                               at the top's pins, at most 600 flops each
+cells                          at most 35,000 in a partition and 26,000 in
+                               the top
+power                          sign-off's ``power_mw`` on the locked
+                               workload at 7.299 ns, at most 10.0 mW for
+                               ``tmu_pipe_d`` and 48.0 mW for
+                               ``loach_tmu_d``
+unit timing models             within 5 ps of the level, with ramps and with
+                               the driving cell
+=============================  ==============================================
+
+Function of D
+~~~~~~~~~~~~~
+
+D gives C's pixels in C's order, with the same keep, error bit and data,
+wherever every read of a line gets the same answer from memory, as the
+testbench's memory does. Only the cycles and the AXI reads differ, because
+a line that C has evicted may still be held in D, which then needs no fill
+for it.
+
+A line keeps its error bit until it is replaced (the *Loach-TMU design
+review*, RD-8). With a memory whose answer changes, D can therefore report
+an error on a pixel that C reports clean. For example, pipe 0 fills line A
+with one SLVERR beat, and a later read of A would answer OKAY. After 16 more
+fills C has evicted A and reads it again, so its next pixel on A is clean,
+while D still holds A with its error bit and gives ``pix_err`` and a zero
+alpha. The *Loach-TMU interface* states this for the chip's integrators.
+
+``make revd-pixels`` compares the pixels of D and C, in order and without
+their cycles, on every locked bench run and on D's own cases. Two own cases
+show the size of the cache (``make revd-own``). In the first, each pipe
+reuses between 17 and 32 distinct lines over repeated passes, so D fetches
+each line once while C fetches it again. The second touches more than 32
+lines a pipe, which wraps D's victim pointer and evicts.
+
+Cache
+~~~~~
+
+The tags, valid and error bits stay in flops. Bank b holds parity b of
+every line at the 9-bit word address {slot[4:0], quad[3:0]}, so a footprint
+still reads one texel per bank at any alignment, and the 32 lines of 256
+bytes fill the four banks exactly.
+
+=========================  ====================  =========  ===========
+State of one pipe          Size                  Held in    After reset
+=========================  ====================  =========  ===========
+tags                       32 x (4 + 2T) bits    flops      any value
+valid bits                 32                    flops      0
+error bits                 32                    flops      0
+replacement pointer        5 bits                flops      0
+window low corners         N x 2 x 20 bits       flops      0
+texel banks                4 x 512 x 32 bits     SRAM       unknown
+=========================  ====================  =========  ===========
+
+Replacement is round robin over the 32 slots. The miss and replay rules are
+C's. A pipe requests one line at a time, lowest bank first, retags the slot
+under the pointer at each request and repeats the lookup after each fill,
+so a lookup is complete after at most four fills. It raises ``miss_valid``
+only when no read waits between its tag stage and its bank output registers
+(section Fills against held reads). A configuration packet invalidates
+every line of its level.
+
+Tag stage
+~~~~~~~~~
+
+Each cycle four lookups compare their key {level, tile s, tile t}, 26 bits
+at N = 6, against the 32 lines, and the hit vector is encoded to a 5-bit
+slot that loads the bank address register. Against C this adds one OR level
+to the encode and doubles the fanout of each key bit. The stage is planned
+to fit one cycle, which keeps the hit latency at 17.
+
+If it does not fit, the tag stage takes the spare cycle of section Pipeline
+and the hit latency becomes 18, the bound. The model's depth and the cases'
+expected latency then change in D's patch, and every lookup held in either
+tag cycle compares again after each fill, so that a fill which evicts a
+line that hit is never read as the new line. No other stage may be added.
+The tag stage's timing, and so whether D takes the spare cycle, is given
+under Measured figures of D once run R26 is recorded.
+
+Read path
+~~~~~~~~~
+
+The 512 x 32 macro reads much more slowly than the 256 x 32. The tables of
+this section and of Power of D are written by ``scripts/sram_budget.py``
+from the kit's LEF and Liberty at the slow, fast and typical corners, the
+standard-cell Liberty of the flow's platform, D's locked limits, the derate
+of the partition's constraints and C's power tables. It fails on a missing
+file, pin or table and on an operating point outside a table. The budget
+is taken at a clock ramp of 0.1072 ns at ``A_CLK`` and 10 fF on each
+``A_DOUT`` pin, the point at which the 256 x 32 gives the 5.19 ns of
+section SRAM read, and the worse of the rising and falling reads is kept.
+
+.. include:: revd/macros.rst
+
+.. include:: revd/read_path.rst
+
+With 5% OCV the access of 6.447 ns leaves 0.310 ns before the capture flop.
+The setup of a scan flop at the macro's output ramp takes 0.325 ns, so the
+path misses by 0.015 ns before any wire or clock skew. Two rules therefore
+hold in D.
+
+First, nothing stands between an ``A_DOUT`` pin and its capture flop but a
+short wire, and C's test-mode gate on the read data is removed. The
+test-mode mask and the skip of an unread bank both act on the enable of the
+capture registers' clock gate, and the capture flops are reset to zero. In
+test mode outside shift they keep their value and never load the idle
+macro's unknown word (the *Loach-TMU design review*, RD-7). A texel of zero
+weight keeps its previous value, which the weight removes exactly.
+
+Second, each macro's ``A_CLK`` is clocked about 0.5 ns earlier than the
+bank address register and the capture flops. Less 5% OCV on the skew, this
+gives the read path 0.475 ns and leaves it +0.460 ns for the wire and the
+rest of the clock skew. The skew is built by the clock tree and measured on
+the routed database with propagated clocks, never assumed in the
+constraints. No multicycle path is taken, because the banks read in every
+cycle at full throughput. If the read path still lacks slack after
+routing, the capture flops may also be clocked later, which the stage after
+them pays.
+
+.. include:: revd/inputs.rst
+
+The paths into ``A_ADDR``, ``A_DIN`` and ``A_MEN`` pay the 0.5 ns. Even the
+tightest, ``A_MEN``, still has 6.133 ns from its launching register's edge
+to the pin at the slow corner. The same skew eases the hold at these pins.
+At the slow corner ``A_ADDR`` needs 0.899 ns of path after its register's
+edge with C's clock and 0.399 ns with the early one. At the fast corner the
+skew is made of the same buffers, so it is taken as 0.5 ns times their
+smallest fast-to-slow delay ratio, 0.206 ns, and the hold to cover at
+``A_ADDR`` falls from 0.387 ns to 0.181 ns. Fewer hold cells are needed at
+the SRAM inputs, though some remain. At the capture flops the skew spends
+hold margin, but the fastest read at the fast corner (2.303 ns) leaves
+1.959 ns over the flop's hold.
+
+The macro's input hold grows with the ramp at its clock pin, up to 1.380 ns
+at ``A_ADDR`` at the slow corner at the largest ramp of its table, so the
+tree must keep the ramp at the banks' clock pins near the 0.1072 ns of the
+budget. ``make sram-timing-piped`` reports each bank's clock against its
+registers, the read path and the paths into its pins with propagated clocks
+at the slow and fast corners after the clock tree, and ``make
+sram-timing-piped-routed`` does the same on the routed database with its
+extracted parasitics. The measured slacks are given under Measured figures
+of D once run R26 is recorded.
+
+Floorplan of D
+~~~~~~~~~~~~~~
+
+A 512 x 32 macro is 416.64 x 191.34 um with every pin on one 416.64 um
+edge, so the four banks take 318,880 um2 against 197,954 um2 in C. C's
+column of four banks with two capture channels would be
+4 x 191.34 + 2 x 128.52 + 12.50 = 1,034.9 um tall, and a core of that
+height that is near square would hold the cells at well under 56% (the
+*Loach-TMU design review*, RD-3). D therefore places the banks in two rows
+against the west edge.
+
+======  =============  =========================  ============  ==========
+Bank    Parity (u, v)  Place                      Orientation   Pins face
+======  =============  =========================  ============  ==========
+0       even, even     north edge, west           R0            south
+1       odd, even      north edge, east of 0      R0            south
+2       even, odd      south edge, west           MX            north
+3       odd, odd       south edge, east of 2      MX            north
+======  =============  =========================  ============  ==========
+
+The banks of a row stand one 10 um halo apart with a halo east of the row,
+which sets a core width of at least 853.28 um. The capture registers form a
+band along each row of pins, and the lerp array fills the middle band
+between them. The front end sits in that band at the east edge, which
+carries every signal pin and faces the spine.
+
+Utilization is the cell area over the core area less the SRAM area, not
+less the halos as well, and must be at least 56% on the routed database
+(the *Loach-TMU design review*, RD-6). The outline follows from the first
+synthesized cell area as in section Partition outline. ``make
+outline-piped`` adds the growth of the scan flops and the growth from the
+scan netlist to the routed cells, spares included, that C measured (17%,
+249,641 um2 over 213,460 um2). It divides the result by a target of 58%,
+two points over the floor, adds the SRAM area, and takes a core near
+1.05:1 that is no narrower than the bank rows and leaves two pin halos
+between them. ``make floorplan-check-piped`` checks the bank rows, the
+utilization and the aspect on the placed partition, and ``make
+floorplan-check-piped-routed`` on the routed one, whose utilization binds.
+
+The top keeps C's arrangement (section Top) of two columns of partitions
+with the spine between them, the pins facing the spine, the fill bus
+registered at the north end and at mid-spine, fragments on the west edge,
+pixels on the east and AXI on the north. Its die is derived from D's
+partition outline as in section Top die and spine. The outlines as routed
+are given under Measured figures of D once run R26 is recorded, and both
+are fixed at D's RTL freeze.
+
+Scan of D
+~~~~~~~~~
+
+C's partition holds 1,840 flops in four chains of 460. D adds the tag,
+valid and error bits of 16 lines (448 flops), a few pointer and address
+bits and about 8 spare flops, about 2,300 flops in all. Four chains would
+then be about 575 flops long, under 600 but with no room for a later
+change, so a partition has five chains of about 460 flops (the *Loach-TMU
+design review*, RD-5). The partition's scan ports are ``scan_in[4:0]`` and
+``scan_out[4:0]``. The top keeps its eight chains, and its pins carry 28.
+The shift simulation runs every chain of D.
+
+Power of D
+~~~~~~~~~~
+
+The kit's typical Liberty gives the energy of a read and of a write as the
+internal power of ``A_CLK`` with the macro enabled and reading or writing
+alone (table The two macros). The estimate below scales each bank's
+signed-off power in C by the ratio of the 512 x 32's energy to the
+256 x 32's at that bank's read and write duties in C. This also scales the
+bank's pin and switching power, which overstates it slightly. The tag unit
+``u_tags`` is doubled with its lines. The unit counts four such partitions
+and C's top, without the longer wires and larger tree of D's die.
+
+.. include:: revd/power.rst
+
+The partition comes to 9.906 mW before its larger clock tree, 0.094 mW
+under its goal, and the unit to 46.849 mW. The levers that C left out are
+therefore planned for D (the *Loach-TMU design review*, RD-4):
+
+* Clock tree settings derived from each level's sink spread instead of the
+  stock ones. C's leaf buffers of sizes 8 and 16 draw 0.530 mW in a
+  partition.
+* Power recovery by downsizing, keeping the 0.4 ns of setup slack of RC-4
+  on every path that it changes and on the SRAM read path. C's
+  combinational class draws 2.024 mW in a partition.
+* The hold cells that the early macro clock removes. C's hold cells at
+  ``A_ADDR`` and ``A_DIN`` draw 0.059 mW in a partition.
+* A read skipped where a bank's word for the same level was the last one
+  read, taken only if the measured repeat rate pays for its comparator.
+  It is not estimated before that rate is measured.
+
+Power as signed off is given under Measured figures of D once run R26 is
+recorded.
+
+Measured figures of D
+~~~~~~~~~~~~~~~~~~~~~
+
+Run R26 lays out and signs off D at both levels. D's synthesized cell count
+and cell area, the tag stage's timing, the outlines as routed with their
+utilization, the measured slacks of the read path, the SRAM inputs and the
+capture flops at both corners, and power as signed off are given here once
+run R26 is recorded.
+
+RTL freeze of D
+~~~~~~~~~~~~~~~
+
+D's RTL freeze commit and the outlines fixed with it are given here at D's
+RTL freeze.
+
+Building derivative D
+~~~~~~~~~~~~~~~~~~~~~
+
+``make revd-copy`` copies the sources into ``build/revd/src`` and applies
+the late change's patches, B1's, C's and then D's own, ``revd/*.patch`` in
+name order. D's patches change the RTL, set the model to 32 slots and
+regenerate the cases from it with enough leading fills in the DR-1 and
+DR-6 cases to wrap the 32-slot pointer, and bind the bench's internal
+checks to the 512 x 32 macro, sized for 32 lines and a 9-bit bank address.
+No check is removed or relaxed. The locked files stay as they are.
+
+The levels ``piped`` and ``topd`` (``make layout-piped``,
+``abstract-piped`` and ``layout-topd``) synthesize the copy and lay it out
+in ``build/tmu_pipe_d`` and ``build/loach_tmu_d``, with flow settings that
+start from C's. ``make revd-tb`` runs the model's self-test, the case
+generator's check and the locked bench on D's copy. ``make revd-cases``
+checks that D's cases differ from C's only in the expected fill counts,
+the leading fills of the DR-1 and DR-6 cases and, if the tag stage takes
+the spare cycle, the latency that they expect, and ``make
+revd-cases-test`` shows it failing on cases that differ elsewhere. ``make
+revd-pixels`` and ``make revd-own`` run the comparisons of section
+Function of D. ``tests/sram_budget/run.py`` runs ``scripts/sram_budget.py`` on
+the kit's files and on copies with one fault each.
