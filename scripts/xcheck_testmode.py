@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""One capture cycle in test mode with the SRAM outputs unknown: every bank output register must read 0."""
+"""One capture cycle in test mode with the SRAM outputs unknown: every bank output register must read 0, or keep its value."""
 
 import argparse
 import pathlib
@@ -19,6 +19,8 @@ def parse_arguments():
     parser.add_argument("--registers", required=True, help="regular expression for the register instances")
     parser.add_argument("--count", type=int, required=True, help="number of registers that it must match")
     parser.add_argument("--macros", default="RM_IHPSG13_", help="cell name prefix of the SRAMs")
+    parser.add_argument("--expect", choices=("zero", "keep"), default="zero",
+                        help="the registers read 0 after the capture, or keep the 1 that scan loaded")
     parser.add_argument("--period", type=float, default=40.0, help="clock period in ns")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--out", required=True)
@@ -116,9 +118,10 @@ def main():
     unloaded = [name for name in registers if seen["L"][name] != "1"]
     if unloaded:
         faults.append(f"{len(unloaded)} registers did not load 1 by scan, first {unloaded[0]} = {seen['L'][unloaded[0]]}")
-    wrong = [name for name in registers if seen["C"][name] != "0"]
+    wanted = "0" if arguments.expect == "zero" else "1"
+    wrong = [name for name in registers if seen["C"][name] != wanted]
     if wrong:
-        faults.append(f"{len(wrong)} bank output registers read other than 0 after the capture, "
+        faults.append(f"{len(wrong)} bank output registers read other than {wanted} after the capture, "
                       f"first {wrong[0]} = {seen['C'][wrong[0]]}")
     report = folder / "xcheck_testmode.txt"
     report.write_text("".join(f"{name} {seen['L'][name]} {seen['C'][name]}\n" for name in registers)
@@ -127,7 +130,8 @@ def main():
         for fault in faults:
             print(f"xcheck_testmode: {fault}")
         fail(f"{len(faults)} faults, see {report}")
-    print(f"xcheck_testmode: PASS {arguments.top}: {len(registers)} bank output registers read 0 after one capture "
+    outcome = "read 0" if arguments.expect == "zero" else "keep their value"
+    print(f"xcheck_testmode: PASS {arguments.top}: {len(registers)} bank output registers {outcome} after one capture "
           f"in test mode, with {len(macros)} SRAM outputs unknown")
 
 

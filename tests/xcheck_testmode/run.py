@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""scripts/xcheck_testmode.py on a small bank whose SRAM data is gated by test mode, and on one where it is not."""
+"""scripts/xcheck_testmode.py on small banks: data gated by test mode, open, and held by a clock gate."""
 
 import os
 import pathlib
@@ -19,16 +19,19 @@ endmodule
 """
 
 
-def netlist(gated):
+def netlist(style):
     lines = ["module bank (clk, rst_n, scan_en, test_mode, scan_in, scan_out);",
              " input clk;", " input rst_n;", " input scan_en;", " input test_mode;",
              " input [0:0] scan_in;", " output [0:0] scan_out;",
              " wire [1:0] dout;", " wire live;", " wire d0;", " wire d1;", " wire q0;", " wire q1;",
              " RM_IHPSG13_unknown u_macro (.A_CLK(clk), .A_DOUT(dout));",
              " sg13g2_inv_1 live_inv (.A(test_mode), .Y(live));"]
+    # the held style keeps Q in test mode, as a capture gate closed by test mode does
     for bit in range(2):
-        if gated:
+        if style == "gated":
             lines.append(f" sg13g2_and2_1 gate{bit} (.A(dout[{bit}]), .B(live), .X(d{bit}));")
+        elif style == "held":
+            lines.append(f" sg13g2_mux2_1 gate{bit} (.A0(dout[{bit}]), .A1(q{bit}), .S(test_mode), .X(d{bit}));")
         else:
             lines.append(f" sg13g2_buf_1 gate{bit} (.A(dout[{bit}]), .X(d{bit}));")
     lines += [" sg13g2_sdfrbpq_1 \\u_banks.texel[0]$_DFF_P_  (.Q(q0), .CLK(clk), .RESET_B(rst_n), .SCD(scan_in[0]), "
@@ -39,15 +42,16 @@ def netlist(gated):
     return "\n".join(lines) + "\n"
 
 
-def run_case(folder, name, gated, expect):
+def run_case(folder, name, style, mode, expect):
     case = folder / name
     case.mkdir(parents=True, exist_ok=True)
-    (case / "bank.v").write_text(netlist(gated))
+    (case / "bank.v").write_text(netlist(style))
     (case / "sram.v").write_text(SRAM)
     result = subprocess.run([sys.executable, str(ROOT / "scripts/xcheck_testmode.py"),
                              "--simulator", os.environ["CHECK_SIM"], "--top", "bank", "--netlist", str(case / "bank.v"),
                              "--models", *map(str, MODELS), str(case / "sram.v"),
-                             "--registers", r"u_banks\.texel\[\d+\]", "--count", "2", "--out", str(case / "out")],
+                             "--registers", r"u_banks\.texel\[\d+\]", "--count", "2", "--expect", mode,
+                             "--out", str(case / "out")],
                             capture_output=True, text=True, timeout=300)
     output = result.stdout + result.stderr
     if expect is None:
@@ -66,8 +70,11 @@ def main():
         return 1
     folder = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/checks/tests/xcheck_testmode")
     cases = [
-        ("gated", True, None),
-        ("open", False, "2 bank output registers read other than 0 after the capture, first u_banks.texel[0]$_DFF_P_ = x"),
+        ("gated", "gated", "zero", None),
+        ("open", "open", "zero", "2 bank output registers read other than 0 after the capture, first u_banks.texel[0]$_DFF_P_ = x"),
+        ("held", "held", "keep", None),
+        ("open_keep", "open", "keep", "2 bank output registers read other than 1 after the capture, first u_banks.texel[0]$_DFF_P_ = x"),
+        ("gated_keep", "gated", "keep", "2 bank output registers read other than 1 after the capture, first u_banks.texel[0]$_DFF_P_ = 0"),
     ]
     results = [run_case(folder, *case) for case in cases]
     print(f"xcheck_testmode test: {sum(results)} of {len(results)} cases as expected")
