@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Compare two folders of testbench case files record by record; only the expected latencies may differ."""
+"""Compare two folders of testbench case files record by record; only the expected latencies may differ.
+
+Other rules allow other differences: the alpha of error pixels (revision B1),
+or the fill counts and the leading fills of a larger cache (derivative D).
+"""
 
 import argparse
 import collections
@@ -47,7 +51,17 @@ REGION_FIELDS = {
 
 FORMATS = {40: ("bench", 156, BENCH_KINDS), 20: ("region", 76, REGION_KINDS)}
 SHOWN_PER_FILE = 10
-RULES = ("latency", "alpha-on-error")
+RULES = ("latency", "alpha-on-error", "cache-size")
+
+# Cases of the cache-size rule that may take leading fills, and the notes of
+# the reference before which they may stand. Each note opens an episode or
+# a hazard whose pointer must wrap the whole cache, so every such note must
+# have its fills.
+LEADING_FILLS = {
+    "dr1_hold.hex": ("episode ",),
+    "dr1_release.hex": ("episode ",),
+    "dr6.hex": ("lines of banks 1, 2 and 3 ", "single fills of level 15 lines "),
+}
 
 
 class CaseError(Exception):
@@ -179,13 +193,252 @@ def parse_arguments():
     parser.add_argument("candidate", type=pathlib.Path, help="case folder to compare with it")
     parser.add_argument("--summary", type=pathlib.Path, help="also write the report here")
     parser.add_argument("--rule", choices=RULES, default=RULES[0],
-                        help="what may differ: the expected latencies (default), or only the alpha of error "
-                        "pixels, which must be zero")
+                        help="what may differ: the expected latencies (default), only the alpha of error "
+                        "pixels, which must be zero, or the fill counts and the leading fills of a larger cache")
+    parser.add_argument("--tag-cycle", action="store_true",
+                        help="with cache-size: the tag stage takes the spare cycle, so the expected latencies "
+                        "may differ too")
     return parser.parse_args()
+
+
+# cache-size rule
+
+def same_record(family, reference, candidate, tag_cycle):
+    """Whether a candidate record stands for the reference one: equal, but for a fill count or a latency."""
+    if reference.value == candidate.value:
+        return True
+    if reference.kind != candidate.kind or reference.kind not in ("FILLS", "MARK"):
+        return False
+    skipped = ("line reads",) if reference.kind == "FILLS" else ()
+    _, others = compare_record(family, reference, candidate, latency_free=tag_cycle, skipped=skipped)
+    return not others
+
+
+def fill_pairs(records):
+    """For each index, how many fragment beats with their expected beat follow on from it."""
+    pairs = [0] * (len(records) + 2)
+    for index in range(len(records) - 2, -1, -1):
+        beat, expect = records[index], records[index + 1]
+        keep = field(beat.value, 128, 2)
+        if (beat.kind == "BEAT" and not field(beat.value, 131, 1) and keep and expect.kind == "EXPECT"
+                and field(expect.value, 66, 2) == keep):
+            pairs[index] = 1 + pairs[index + 2]
+    return pairs
+
+
+def align(family, reference, candidate, sites, tag_cycle):
+    """Blocks (reference index, candidate index, length) whose removal leaves the reference, or None.
+
+    Only runs of fragment beats, each with its expected beat, may be inserted,
+    and only before a reference record in sites.
+    """
+    size = len(reference)
+    spare = len(candidate) - size
+    if spare < 0:
+        return None
+    pairs = fill_pairs(candidate)
+
+    def same(index, other):
+        return other < len(candidate) and same_record(family, reference[index], candidate[other], tag_cycle)
+
+    # reachable[index][shift]: reference[index:] aligns with candidate[index + shift:]
+    reachable = [[False] * (spare + 1) for _ in range(size + 1)]
+    reachable[size][spare] = True
+    for index in range(size - 1, -1, -1):
+        row, below = reachable[index], reachable[index + 1]
+        for shift in range(spare + 1):
+            start = index + shift
+            if below[shift] and same(index, start):
+                row[shift] = True
+            elif index in sites:
+                row[shift] = any(below[shift + 2 * count] and same(index, start + 2 * count)
+                                 for count in range(1, min(pairs[start], (spare - shift) // 2) + 1))
+    if not reachable[0][0]:
+        return None
+
+    # a block is taken wherever one fits, since the generator writes one at every site
+    blocks = []
+    shift = 0
+    for index in range(size):
+        start = index + shift
+        if index in sites:
+            count = next((count for count in range(1, min(pairs[start], (spare - shift) // 2) + 1)
+                          if reachable[index + 1][shift + 2 * count] and same(index, start + 2 * count)), None)
+            if count is not None:
+                blocks.append((index, start, 2 * count))
+                shift += 2 * count
+                continue
+        if not (reachable[index + 1][shift] and same(index, start)):
+            raise AssertionError("alignment lost its way")
+    return blocks
+
+
+def first_fault(name, family, reference, candidate, sites, tag_cycle):
+    """The first place where the candidate leaves the reference, walked record by record."""
+    pairs = fill_pairs(candidate)
+    index = other = 0
+    while index < len(reference) and other < len(candidate):
+        old, new = reference[index], candidate[other]
+        if same_record(family, old, new, tag_cycle):
+            index += 1
+            other += 1
+            continue
+        count = next((count for count in range(1, pairs[other] + 1) if other + 2 * count < len(candidate)
+                      and same_record(family, old, candidate[other + 2 * count], tag_cycle)), None)
+        if count is not None and index in sites:
+            other += 2 * count
+            continue
+        if index in sites:
+            ahead = next((step for step in range(1, len(candidate) - other)
+                          if same_record(family, old, candidate[other + step], tag_cycle)), None)
+            if ahead is not None:
+                stray = next(step for step in range(0, ahead, 2) if pairs[other + step] == 0)
+                odd = candidate[other + stray]
+                return (f"{name}: {ahead} records inserted at candidate line {new.line}, before reference record "
+                        f"{index} (line {old.line}), but leading fills take only fragment beats, each followed "
+                        f"by its pixel, and candidate line {odd.line} holds a record of kind {odd.kind}")
+        if count is not None:
+            where = (f"{name} takes no leading fills" if not sites
+                     else f"no part of {name} that takes leading fills starts there")
+            return (f"{name}: {2 * count} records inserted at candidate line {new.line}, before reference "
+                    f"record {index} (line {old.line}), but {where}")
+        where = f"line {old.line}" if old.line == new.line else f"lines {old.line} and {new.line}"
+        if old.kind != new.kind:
+            return f"{name} record {index} ({where}), kind: {old.kind} in the reference, {new.kind} in the candidate"
+        _, others = compare_record(family, old, new, latency_free=tag_cycle,
+                                   skipped=("line reads",) if old.kind == "FILLS" else ())
+        field_name, was, now = others[0]
+        return (f"{name} record {index} ({where}), {old.kind} {field_name}: {was} in the reference, "
+                f"{now} in the candidate")
+    if index < len(reference):
+        return f"{name}: the candidate ends before reference record {index} (line {reference[index].line})"
+    return (f"{name}: {len(candidate) - other} records after the reference's last, from candidate line "
+            f"{candidate[other].line}")
+
+
+def note_faults(name, reference_notes, candidate_notes, blocks, mapping):
+    """The reference's notes where its records went, and the candidate's other notes inside its blocks."""
+    inside = [(start, start + length) for _, start, length in blocks]
+    kept = [(position, text) for position, text in candidate_notes
+            if not any(low <= position < high for low, high in inside)]
+    wanted = [(mapping[position], text) for position, text in reference_notes]
+    for have, want in zip(kept + [(None, None)], wanted + [(None, None)]):
+        if have == want:
+            continue
+        if want[1] is None:
+            return [f"{name}: note {have[1]!r} of the candidate stands outside its leading fills"]
+        return [f"{name}: note {want[1]!r} of the reference does not stand where its records went "
+                f"(the candidate has {have[1]!r} there)"]
+    return []
+
+
+def compare_cache_size(arguments):
+    lines = [f"reference: {arguments.reference}", f"candidate: {arguments.candidate}", "rule: cache-size"
+             + (", with the spare tag cycle" if arguments.tag_cycle else "")]
+
+    def finish(status, message):
+        lines.append(f"compare_cases: {status} {message}")
+        text = "\n".join(lines) + "\n"
+        if arguments.summary:
+            arguments.summary.parent.mkdir(parents=True, exist_ok=True)
+            arguments.summary.write_text(text)
+        print(text, end="")
+        return 0 if status == "PASS" else 1
+
+    names = {}
+    for side, folder in (("reference", arguments.reference), ("candidate", arguments.candidate)):
+        if not folder.is_dir():
+            return finish("FAIL", f"the {side} folder {folder} does not exist")
+        names[side] = {path.name for path in folder.glob("*.hex")}
+        if not names[side]:
+            return finish("FAIL", f"the {side} folder {folder} holds no case files")
+
+    faults = []
+    fills = []
+    leading = []
+    latency = collections.Counter()
+    compared_files = 0
+    compared_records = 0
+    for name in sorted(names["reference"] | names["candidate"]):
+        if name not in names["candidate"] or name not in names["reference"]:
+            side = "candidate" if name not in names["candidate"] else "reference"
+            faults.append(f"{name}: missing from the {side}")
+            continue
+        try:
+            family, reference, reference_notes = read_case(arguments.reference / name)
+            candidate_family, candidate, candidate_notes = read_case(arguments.candidate / name)
+        except CaseError as error:
+            return finish("FAIL", f"cannot run, {error}")
+        compared_files += 1
+        compared_records += len(reference)
+        if family != candidate_family:
+            faults.append(f"{name}: {family} records in the reference, {candidate_family} records in the candidate")
+            continue
+
+        # sites: the records right after the reference's opening notes
+        sites = set()
+        for prefix in LEADING_FILLS.get(name, ()):
+            found = {position for position, text in reference_notes if text[2:].strip().startswith(prefix)}
+            if not found:
+                return finish("FAIL", f"cannot run, {name} of the reference has no note starting {prefix!r}, "
+                              "before which its leading fills stand")
+            sites |= found
+
+        blocks = align(family, reference, candidate, sites, arguments.tag_cycle)
+        if blocks is None:
+            faults.append(first_fault(name, family, reference, candidate, sites, arguments.tag_cycle))
+            continue
+
+        # where each reference record went in the candidate
+        mapping = []
+        shift = 0
+        starts = {index: length for index, _, length in blocks}
+        for index in range(len(reference) + 1):
+            shift += starts.get(index, 0)
+            mapping.append(index + shift)
+        faults += note_faults(name, reference_notes, candidate_notes, blocks, mapping)
+
+        missing = sorted(sites - set(starts))
+        for index in missing:
+            faults.append(f"{name}: no leading fills before reference record {index} "
+                          f"(line {reference[index].line}), so the pointer cannot wrap there")
+        if blocks:
+            beats = sum(length for _, _, length in blocks) // 2
+            places = ", ".join(str(reference[index].line) for index, _, _ in blocks)
+            leading.append(f"leading fills: {name} {len(blocks)} blocks, {beats} fragment beats in all, "
+                           f"before reference lines {places}")
+
+        for index, old in enumerate(reference):
+            new = candidate[mapping[index]]
+            if old.kind == "FILLS" and old.value != new.value:
+                fills.append(f"fills: {name} pipe {field(old.value, 0, 2)} "
+                             f"{field(old.value, 16, 16)} -> {field(new.value, 16, 16)}")
+            if old.kind == "MARK" and old.value != new.value:
+                for field_name, delta in compare_record(family, old, new)[0]:
+                    latency[(name, field_name, delta)] += 1
+
+    lines.append(f"compared: {compared_files} files, {compared_records} reference records")
+    lines += leading
+    lines += fills or ["fills: no fill count differs"]
+    for (name, field_name, delta), count in sorted(latency.items()):
+        lines.append(f"latency: {name} {field_name} {cycles(delta)} on {count} records")
+    lines += [f"difference: {fault}" for fault in faults]
+    if faults:
+        plural = "difference" if len(faults) == 1 else "differences"
+        return finish("FAIL", f"{len(faults)} {plural} other than fill counts and leading fills")
+    filled = sorted(line.split()[2] for line in leading)
+    return finish("PASS", f"the cases differ only in {len(fills)} fill counts"
+                  + (f", the leading fills of {', '.join(filled)}" if filled else "")
+                  + (" and the expected latencies" if latency else ""))
 
 
 def main():
     arguments = parse_arguments()
+    if arguments.rule == "cache-size":
+        return compare_cache_size(arguments)
+    if arguments.tag_cycle:
+        print("compare_cases: FAIL --tag-cycle goes only with --rule cache-size")
+        return 1
     alpha_rule = arguments.rule == "alpha-on-error"
     lines = [f"reference: {arguments.reference}", f"candidate: {arguments.candidate}"]
     if alpha_rule:
