@@ -32,7 +32,7 @@ def macro_models(src):
     return names
 
 
-def file_list(src, pixels):
+def file_list(src, pixels=False):
     """The file list of tb/run.sh, in its order, then the trace modules and the victim order check."""
     sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     # bash sorts its globs by the collation of the locale; the names here are
