@@ -17,6 +17,9 @@ import floorplan  # noqa: E402
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# derivative D: 512 x 32 banks in two rows, five chains, utilization bound on the DEF given
+SRAM_D = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+CHAINS_D = 5
 
 PIPE_ASPECT_MAX = 1.1
 DIE_RATIO = 1.5
@@ -385,6 +388,70 @@ def check_pipe_layout(report, layout, settings, masters):
     check_chains(report, "partition", layout, masters, 0, int(settings.get("SCAN_CHAINS", "4")))
 
 
+def check_pipe_rows(report, layout, settings, masters):
+    """Derivative D: banks 0 and 1 on the north edge in R0, banks 2 and 3 on the south edge in MX, the even bank of
+    each row against the west edge, and the cells at 56% of the core less the banks on the DEF given."""
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.row("partition", "placed outline aspect", f"{width / height:.3f}", f"1 to {PIPE_ASPECT_MAX}", 1 <= width / height <= PIPE_ASPECT_MAX)
+    core = core_of(settings["CORE_AREA"])
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    srams = {name: part for name, part in layout["components"].items() if part[0] == SRAM_D}
+    report.row("partition", f"SRAMs {SRAM_D}", str(len(srams)), "4", len(srams) == 4)
+    sram_area = len(srams) * masters[SRAM_D][0] * masters[SRAM_D][1]
+    cells = sum(masters[part[0]][0] * masters[part[0]][1] for part in layout["components"].values()
+                if part[0] in masters and masters[part[0]][2][:1] == ["CORE"] and not set(masters[part[0]][2]) & {"SPACER", "WELLTAP"})
+    utilization = 100 * cells / (core_area - sram_area)
+    report.note("partition", "standard-cell area", f"{cells:.0f} um2")
+    report.note("partition", "core less SRAM area", f"{core_area - sram_area:.0f} um2")
+    report.row("partition", "utilization", f"{utilization:.1f} %", f">= {ROUTED_UTILIZATION:g}", utilization >= ROUTED_UTILIZATION)
+
+    numbers = bank_numbers(srams)
+    boxes = {name: bbox(part, masters) for name, part in srams.items() if part[2] is not None}
+    rows = {"north": [], "south": []}
+    for name, box in boxes.items():
+        if abs(box[3] - core[3]) < 1e-6:
+            rows["north"].append(name)
+        elif abs(box[1] - core[1]) < 1e-6:
+            rows["south"].append(name)
+    for side, wanted in (("north", "0 1"), ("south", "2 3")):
+        row = sorted(rows[side], key=lambda name: boxes[name][0])
+        rows[side] = row
+        order = " ".join(str(numbers.get(name, "?")) for name in row)
+        report.row("partition", f"banks on the {side} edge, west to east", order or "none", wanted, order == wanted)
+    for name in sorted(srams, key=lambda name: numbers.get(name, 99)):
+        if name not in boxes:
+            report.row("partition", f"{name} placement", "unplaced", "placed", False)
+            continue
+        box = boxes[name]
+        orient = ORIENTATIONS.get(srams[name][4], srams[name][4])
+        wanted = "R0" if numbers.get(name) in (0, 1) else "MX"
+        report.row("partition", f"{name} orientation", orient, wanted, orient == wanted)
+        below, above = (SRAM_PIN_HALO, SRAM_HALO) if orient == "R0" else (SRAM_HALO, SRAM_PIN_HALO)
+        present = halo_of(layout, name, box, core, (SRAM_HALO, below, SRAM_HALO, above))
+        report.row("partition", f"{name} keep-out", "present" if present else "missing",
+                   f"{SRAM_PIN_HALO:g} um pin side, {SRAM_HALO:g} um else", present)
+    for side in ("north", "south"):
+        row = rows[side]
+        if len(row) != 2:
+            continue
+        report.row("partition", f"{side} row west side", f"{boxes[row[0]][0]:.2f}", f"core edge {core[0]:.2f}",
+                   abs(boxes[row[0]][0] - core[0]) < 1e-6)
+        gap = boxes[row[1]][0] - boxes[row[0]][2]
+        report.row("partition", f"gap between the {side} banks", f"{gap:.2f} um", f">= {SRAM_HALO:g}", gap >= SRAM_HALO - 1e-6)
+    if len(rows["north"]) == 2 and len(rows["south"]) == 2:
+        band = min(boxes[name][1] for name in rows["north"]) - max(boxes[name][3] for name in rows["south"])
+        report.row("partition", "band between the pin rows", f"{band:.2f} um", f">= {2 * SRAM_PIN_HALO:g}",
+                   band >= 2 * SRAM_PIN_HALO - 1e-6)
+
+    signal = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    astray = sorted(name for name, pin in signal.items() if pin["rect"] is None or not on_edge(pin["rect"], die, "east"))
+    report.row("partition", "signal pins on the east edge", f"{len(signal) - len(astray)} of {len(signal)}",
+               "all" + (f", not {', '.join(astray[:5])}" if astray else ""), not astray)
+    check_chains(report, "partition", layout, masters, 0, CHAINS_D)
+
+
 def check_top_layout(report, layout, settings, masters):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -735,24 +802,39 @@ def main():
     parser.add_argument("--top-def", help="placed top, such as build/loach_tmu/place.def")
     parser.add_argument("--pipe-lef", default=ROOT / "build/tmu_pipe/tmu_pipe.lef", help="partition abstract, read with --top-def")
     parser.add_argument("--spare-pitch", type=float, help="check spare clusters of this pitch in um at a level whose config sets none")
+    parser.add_argument("--bank-rows", action="store_true",
+                        help="derivative D's partition: 512 x 32 banks in two rows, five scan chains, and utilization held on "
+                             "the DEF given (the routed one binds); the top is checked only with --top-def")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF given is routed: the spare rows, which the clock tree and hold buffers break, are left "
+                             "to the placed level")
     args = parser.parse_args()
 
     report = Report()
     pipe_settings = read_settings(args.pipe_config)
     top_settings = read_settings(args.top_config)
     check_pipe_settings(report, pipe_settings)
-    check_top_settings(report, top_settings, pipe_settings)
+    if args.bank_rows:
+        chains = pipe_settings.get("SCAN_CHAINS", "unset")
+        report.row("partition", "scan chains setting", chains, str(CHAINS_D), chains == str(CHAINS_D))
+    if not args.bank_rows or args.top_def:
+        check_top_settings(report, top_settings, pipe_settings)
 
-    lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", KIT / f"sg13g2_sram/lef/{SRAM}.lef"]
+    lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", KIT / f"sg13g2_sram/lef/{SRAM_D if args.bank_rows else SRAM}.lef"]
     pipe_spares = spare_settings(pipe_settings, args.spare_pitch)
     top_spares = spare_settings(top_settings, args.spare_pitch)
     top_buffers = port_buffer_settings(top_settings)
     lef_pins = read_lef_pins(lefs[0]) if pipe_spares or top_spares or top_buffers else {}
     if args.pipe_def:
         layout, masters = read_def(args.pipe_def), read_lef_sizes(*lefs)
-        check_pipe_layout(report, layout, pipe_settings, masters)
-        if pipe_spares:
-            chains = trace_chains(layout, masters, 0, int(pipe_settings.get("SCAN_CHAINS", "4")))[2]
+        if args.bank_rows:
+            check_pipe_rows(report, layout, pipe_settings, masters)
+        else:
+            check_pipe_layout(report, layout, pipe_settings, masters)
+        if pipe_spares and args.routed:
+            report.note("partition", "spares", "judged on the placed level")
+        elif pipe_spares:
+            chains = trace_chains(layout, masters, 0, CHAINS_D if args.bank_rows else int(pipe_settings.get("SCAN_CHAINS", "4")))[2]
             check_spares(report, "partition", layout, pipe_settings, masters, lef_pins, pipe_spares, chains)
             check_spare_utilization(report, layout, pipe_settings, masters)
     else:
