@@ -42,8 +42,8 @@ piped_SDC = constraints/tmu_pipe.func.sdc
 piped_BOXES =
 piped_VIEWS =
 piped_GDS_INPUTS = flow/common/pin_shapes.py
-piped_FLOW_EXTRA = $(pipeb0_FLOW) flow/common/spare_clocks.tcl
-piped_CTS_EXTRA = $(pipe_CTS_INPUTS)
+piped_FLOW_EXTRA = $(pipec_FLOW) flow/common/spare_reach.tcl
+piped_CTS_EXTRA = $(pipe_CTS_INPUTS) $(addprefix flow/tmu_pipe_d/sram_clock/,detach.tcl attach.tcl post_cts.tcl)
 piped_GRT_EXTRA = $(pipe_GRT_INPUTS)
 piped_ROUTE_EXTRA = $(pipe_ROUTE_INPUTS)
 
@@ -54,3 +54,139 @@ piped_LIBS := $(STD_SLOW_LIB) $(SRAM_D_SLOW_LIB)
 piped_LEFS := $(TECH_LEF_KIT) $(STD_LEF) $(SRAM_D_LEF)
 
 $(sort $(piped_RTL)): $(REVD_DIR)/src.applied ;
+
+# partition outline from the synthesized area
+.PHONY: outline-piped
+
+outline-piped: $(piped_DIR)/synth/tmu_pipe.v
+	python3 flow/tmu_pipe_d/outline.py $(piped_DIR)/synth/figures.txt $(SRAM_D_LEF) $(STD_SLOW_LIB)
+
+# Each bank's clock against its registers, its read path and the paths into
+# its pins, with propagated clocks at the slow and fast corners, one corner a
+# session: after the tree on estimated wires, and routed on the extracted
+# parasitics. The routed report reads the layout as it stands rather than
+# starting one.
+.PHONY: sram-timing-piped sram-timing-piped-routed
+
+# $(1) stage, $(2) report, $(3) slow and $(4) fast parasitics or nothing
+sram_timing_run = rm -f $(2) && \
+  $(call layout_run,ODB_FILE=$(piped_RESULTS)/$(1).odb SDC_FILE=$(piped_RESULTS)/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+    SRAM_MASTER=$(SRAM_D) CORNER=slow LIBS="$(STD_SLOW_LIB) $(SRAM_D_SLOW_LIB)" $(if $(3),SPEF=$(3)) TIMING_REPORT=$(2), \
+    flow/tmu_pipe_d/sram_clock/report.tcl) > $(2:.rpt=.log) 2>&1 && \
+  $(call layout_run,ODB_FILE=$(piped_RESULTS)/$(1).odb SDC_FILE=$(piped_RESULTS)/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+    SRAM_MASTER=$(SRAM_D) CORNER=fast LIBS="$(STD_FAST_LIB) $(SRAM_D_FAST_LIB)" $(if $(4),SPEF=$(4)) TIMING_REPORT=$(2), \
+    flow/tmu_pipe_d/sram_clock/report.tcl) >> $(2:.rpt=.log) 2>&1 || { tail -20 $(2:.rpt=.log); exit 1; }
+
+sram-timing-piped: $(piped_DIR)/sram_timing_cts.rpt
+
+$(piped_DIR)/sram_timing_cts.rpt: $(piped_DIR)/cts.def flow/tmu_pipe_d/sram_clock/report.tcl
+	$(call sram_timing_run,4_cts,$@)
+	@cat $@
+
+sram-timing-piped-routed: flow/tmu_pipe_d/sram_clock/report.tcl
+	@for file in $(piped_DIR)/final.def $(piped_DIR)/tmu_pipe_slow.spef $(piped_DIR)/tmu_pipe_fast.spef; do \
+	  test -e $$file || { echo "$@: FAIL missing $$file"; exit 1; }; done
+	$(call sram_timing_run,6_final,$(piped_DIR)/sram_timing_route.rpt,$(piped_DIR)/tmu_pipe_slow.spef,$(piped_DIR)/tmu_pipe_fast.spef)
+	@cat $(piped_DIR)/sram_timing_route.rpt
+
+# the floorplan check with D's bank rows, on the placed level and, once it
+# exists, on the routed one, whose utilization binds; and its bad inputs
+.PHONY: floorplan-check-piped floorplan-check-piped-routed floorplan-check-piped-test
+
+floorplan-check-piped: $(piped_DIR)/gpl.def floorplan-check-piped-test
+	python3 scripts/check_floorplan.py --bank-rows --pipe-config $(piped_CONFIG) --pipe-def $<
+
+floorplan-check-piped-routed:
+	@test -e $(piped_DIR)/final.def || { echo "$@: FAIL missing $(piped_DIR)/final.def"; exit 1; }
+	python3 scripts/check_floorplan.py --bank-rows --routed --pipe-config $(piped_CONFIG) --pipe-def $(piped_DIR)/final.def
+
+floorplan-check-piped-test:
+	python3 tests/floorplan/bank_rows.py
+
+# D's top: revision C's top on a die derived from D's partition abstract
+topd_NAME = loach_tmu
+topd_WORK = loach_tmu_d
+topd_FLOWDIR = flow/loach_tmu_d
+topd_DESIGN = designs/loach_tmu_d.json
+topd_SDC = constraints/loach_tmu.func.sdc
+topd_BOXES = tmu_pipe
+topd_VIEWS = $(BUILD)/tmu_pipe_d/tmu_pipe.lef $(BUILD)/tmu_pipe_d/tmu_pipe_slow.lib \
+  $(BUILD)/tmu_pipe_d/tmu_pipe_fast.lib $(BUILD)/tmu_pipe_d/tmu_pipe_typ.lib
+topd_GDS_INPUTS = flow/common/pin_shapes.py $(BUILD)/tmu_pipe_d/final.gds
+topd_FLOW_EXTRA = $(addprefix flow/loach_tmu/,partitions.tcl pins.tcl tapcell.tcl pdn.tcl post_floorplan.tcl) \
+  flow/loach_tmu_b0/port_buffers.tcl flow/common/spares.tcl flow/common/spare_clocks.tcl flow/common/spare_reach.tcl
+topd_CTS_EXTRA =
+topd_GRT_EXTRA = flow/loach_tmu/pre_global_route.tcl
+topd_ROUTE_EXTRA =
+
+$(eval $(call level_rules,topd))
+
+topd_LIBS := $(STD_SLOW_LIB) $(SRAM_D_SLOW_LIB) $(filter %_slow.lib,$(topd_VIEWS))
+topd_LEFS := $(TECH_LEF_KIT) $(STD_LEF) $(SRAM_D_LEF) $(filter %.lef,$(topd_VIEWS))
+
+$(filter-out $(piped_RTL),$(topd_RTL)): $(REVD_DIR)/src.applied ;
+
+# views of D's partition for its top, one corner a session, from the routed
+# database once it exists and else from the placed one
+.PHONY: abstract-piped
+
+piped_VIEW_STAGE ?= $(if $(wildcard $(piped_DIR)/final.def),final,place)
+piped_VIEW_DB = $(if $(filter final,$(piped_VIEW_STAGE)),6_final,3_place)
+
+abstract-piped: $(topd_VIEWS)
+
+# $(1) corner, $(2) Liberty files
+viewd_run = $(call layout_run,ODB_FILE=$(piped_RESULTS)/$(piped_VIEW_DB).odb \
+  SDC_IN=$(piped_RESULTS)/$(piped_VIEW_DB).sdc PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(2)" \
+  VIEW_LIB=$(piped_DIR)/tmu_pipe_$(1).lib VIEW_SDC=$(piped_DIR)/tmu_pipe_views.sdc \
+  $(if $(filter final,$(piped_VIEW_STAGE)),VIEW_SPEF=$(piped_DIR)/tmu_pipe_$(1).spef) \
+  $(if $(filter slow,$(1)),VIEW_LEF=$(piped_DIR)/tmu_pipe.lef),flow/common/abstract.tcl)
+
+$(topd_VIEWS) &: $(piped_DIR)/$(piped_VIEW_STAGE).def \
+  $(if $(filter final,$(piped_VIEW_STAGE)),$(piped_SPEFS)) flow/common/abstract.tcl
+	$(call viewd_run,slow,$(STD_SLOW_LIB) $(SRAM_D_SLOW_LIB))
+	$(call viewd_run,fast,$(STD_FAST_LIB) $(SRAM_D_FAST_LIB))
+	$(call viewd_run,typ,$(STD_TYP_LIB) $(SRAM_D_TYP_LIB))
+
+# The top's die, straps and feed points follow the partition's abstract.
+# floorplan-files-d writes them, and the floorplan stage first checks that
+# they match the abstract in use.
+.PHONY: floorplan-files-d
+
+floorplan-files-d:
+	python3 flow/loach_tmu_d/floorplan.py --lef $(BUILD)/tmu_pipe_d/tmu_pipe.lef
+
+$(topd_DIR)/outline.checked: $(BUILD)/tmu_pipe_d/tmu_pipe.lef flow/loach_tmu_d/floorplan.py \
+  flow/loach_tmu_d/floorplan.mk signoff/loach_tmu_d.power.toml
+	python3 flow/loach_tmu_d/floorplan.py --check --lef $<
+	@mkdir -p $(@D)
+	touch $@
+
+$(topd_DIR)/floorplan.def: $(topd_DIR)/outline.checked
+
+# the generator seen to fail on bad abstracts and stale outputs
+.PHONY: floorplan-files-d-test
+
+floorplan-files-d-test:
+	python3 tests/floorplan_d/run.py
+
+-include revd/reach.mk
+
+-include revd/cases.mk
+
+-include revd/pixels.mk
+
+# the read path's budget and D's power estimate from the kit's views, for the
+# specification; the tables are generated files and committed
+.PHONY: revd-budget
+
+revd-budget: scripts/sram_budget.py
+	mkdir -p doc/revd
+	python3 scripts/sram_budget.py \
+	  --sram-d $(SRAM_D_SLOW_LIB) $(SRAM_D_FAST_LIB) $(SRAM_D_TYP_LIB) \
+	  --sram-c $(SRAM_SLOW_LIB) $(SRAM_FAST_LIB) $(SRAM_TYP_LIB) \
+	  --lef-d $(SRAM_D_LEF) --lef-c $(SRAM_LEF) --cells $(STD_SLOW_LIB) $(STD_FAST_LIB) \
+	  --limits signoff/tmu_pipe_d.limits.toml signoff/loach_tmu_d.limits.toml --sdc constraints/tmu_pipe.func.sdc \
+	  --power doc/power/tmu_pipe.rst doc/power/loach_tmu.rst --out doc/revd
+-include revd/stage_timing.mk
+-include revd/ci.mk

@@ -7,8 +7,9 @@
 # ASSEMBLY=eco checks the assembly after the late change, whose levels are
 # built and signed off under their own names, and writes under checks/eco.
 # ASSEMBLY=grade checks the 150 MHz grade the same way under checks/grade,
-# ASSEMBLY=b0 and b1 revision B0 and B1 under checks/b0 and checks/b1, and
-# ASSEMBLY=c revision C under checks/c.
+# ASSEMBLY=b0 and b1 revision B0 and B1 under checks/b0 and checks/b1,
+# ASSEMBLY=c revision C under checks/c, and ASSEMBLY=d derivative D, with its
+# 512 x 32 banks and five chains a partition, under checks/d.
 CHECK_STAGE ?= final
 ASSEMBLY ?= frozen
 CHECK_LAYOUT = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -141,13 +142,46 @@ check_pipe_CHAINS = $(check_pipe_DIR)/reports/ihp-sg13g2/tmu_pipe/base/scan_chai
 check_top_CHAINS = $(check_top_DIR)/reports/ihp-sg13g2/loach_tmu/base/scan_chains.rpt
 check_func_SDC = constraints/loach_tmu.func.sdc
 check_shift_SDC = constraints/loach_tmu.shift.sdc
+else ifeq ($(ASSEMBLY),d)
+# revd/revd.mk is read after this file, so the paths are spelled out here
+CHECKS = $(BUILD)/checks/d
+check_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+check_BLOCK_CHAINS = 5
+# a closed capture gate holds the bank output registers in test mode
+check_TESTMODE_EXPECT = keep
+check_pipe_DIR = $(BUILD)/tmu_pipe_d
+check_top_DIR = $(BUILD)/loach_tmu_d
+check_pipe_RESULTS = $(BUILD_DIR)/tmu_pipe_d/results/ihp-sg13g2/tmu_pipe/base
+check_top_RESULTS = $(BUILD_DIR)/loach_tmu_d/results/ihp-sg13g2/loach_tmu/base
+check_pipe_LIBS = $(STD_SLOW_LIB) $(check_SRAM_SLOW_LIB)
+check_top_LIBS = $(STD_SLOW_LIB) $(check_SRAM_SLOW_LIB) $(check_pipe_DIR)/tmu_pipe_slow.lib
+check_pipe_SYNTH = $(check_pipe_DIR)/synth/tmu_pipe.v
+check_top_SYNTH = $(check_top_DIR)/synth/loach_tmu.v
+check_pipe_DESIGN = designs/tmu_pipe_d.json
+check_top_DESIGN = designs/loach_tmu_d.json
+check_pipe_RTL = $(call json_list,$(check_pipe_DESIGN),files)
+check_top_RTL = $(call json_list,$(check_top_DESIGN),files)
+check_pipe_SIGNOFF = $(SIGNOFF_REPORTS)/tmu_pipe_d
+check_top_SIGNOFF = $(SIGNOFF_REPORTS)/loach_tmu_d
+check_pipe_CHAINS = $(check_pipe_DIR)/reports/ihp-sg13g2/tmu_pipe/base/scan_chains.rpt
+check_top_CHAINS = $(check_top_DIR)/reports/ihp-sg13g2/loach_tmu/base/scan_chains.rpt
+check_func_SDC = constraints/loach_tmu.func.sdc
+check_shift_SDC = constraints/loach_tmu.shift.sdc
 else
-$(error ASSEMBLY must be frozen, eco, grade, b0, b1 or c, not $(ASSEMBLY))
+$(error ASSEMBLY must be frozen, eco, grade, b0, b1, c or d, not $(ASSEMBLY))
 endif
 CHECK_DIR = $(CHECKS)/$(CHECK_STAGE)
 
+# the bank macro and the partition's chains, where the assembly differs
+check_SRAM ?= $(SRAM)
+check_BLOCK_CHAINS ?= 4
+check_TESTMODE_EXPECT ?= zero
+check_pipe_LIBS ?= $(pipe_LIBS)
+check_SRAM_SLOW_LIB = $(KIT)/sg13g2_sram/lib/$(check_SRAM)_slow_1p08V_125C.lib
+check_SRAM_FAST_LIB = $(KIT)/sg13g2_sram/lib/$(check_SRAM)_fast_1p32V_m55C.lib
+
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $(KIT)/sg13g2_sram/verilog/$(check_SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 PIPE_BLOCKS = u_pipe0,u_pipe1,u_pipe2,u_pipe3
 TOP_CONTROLS = frag_ready,pix_valid,m_axi_arvalid,m_axi_rready
@@ -204,7 +238,7 @@ $(CHECK_DIR)/loach_tmu.v: $(check_top_RESULTS)/3_place.odb
 	$(call layout_run,ODB_FILE=$< VERILOG_FILE=$@ REMOVED_PORTS=,flow/common/write_netlist.tcl)
 
 $(CHECK_DIR)/tmu_pipe.spef: $(check_pipe_RESULTS)/3_place.odb scripts/estimate_spef.tcl
-	$(call layout_run,ODB_FILE=$(check_pipe_RESULTS)/3_place.odb LIBS="$(pipe_LIBS)" RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	$(call layout_run,ODB_FILE=$(check_pipe_RESULTS)/3_place.odb LIBS="$(check_pipe_LIBS)" RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
 	  SPEF_FILE=$@,scripts/estimate_spef.tcl)
 
 $(CHECK_DIR)/loach_tmu.spef: $(check_top_RESULTS)/3_place.odb scripts/estimate_spef.tcl
@@ -218,7 +252,7 @@ scan-shift: $(PLACED_NETLISTS)
 	  --models $(CELL_MODELS) --report tmu_pipe=$(check_pipe_CHAINS) --period $(SHIFT_PERIOD) --out $(CHECK_DIR)/scan_shift/tmu_pipe
 	python3 scripts/scan_shift.py --simulator "$(CHECK_SIM)" --top loach_tmu \
 	  --netlist $(top_CHECK_NETLIST) $(pipe_CHECK_NETLIST) --models $(CELL_MODELS) \
-	  --report loach_tmu=$(check_top_CHAINS) tmu_pipe=$(check_pipe_CHAINS) --blocks $(PIPE_BLOCKS) --block-chains 4 \
+	  --report loach_tmu=$(check_top_CHAINS) tmu_pipe=$(check_pipe_CHAINS) --blocks $(PIPE_BLOCKS) --block-chains $(check_BLOCK_CHAINS) \
 	  --period $(SHIFT_PERIOD) --out $(CHECK_DIR)/scan_shift/loach_tmu
 
 # reset from an unknown state, on the RTL, the synthesized and the final netlists
@@ -247,14 +281,14 @@ xcheck: $(PLACED_NETLISTS)
 xcheck-testmode: $(PLACED_NETLISTS)
 	$(call need,$(pipe_CHECK_NETLIST))
 	python3 scripts/xcheck_testmode.py --simulator "$(CHECK_SIM)" --top tmu_pipe --netlist $(pipe_CHECK_NETLIST) --models $(CELL_MODELS) \
-	  --registers 'u_banks\.texel\[\d+\]' --count 128 --out $(CHECK_DIR)/xcheck_testmode
+	  --registers 'u_banks\.texel\[\d+\]' --count 128 --expect $(check_TESTMODE_EXPECT) --out $(CHECK_DIR)/xcheck_testmode
 
 # flat timing of the top with the four partitions, each mode and corner in a session of its own
 flat-timing: $(PLACED_NETLISTS) $(PLACED_SPEFS)
 	python3 scripts/flat_timing.py --layout "$(CHECK_LAYOUT)" --top loach_tmu \
 	  --netlists $(pipe_FLAT_NETLIST) $(top_FLAT_NETLIST) --blocks $(PIPE_BLOCKS) \
 	  --mode func=$(check_func_SDC) --mode shift=$(check_shift_SDC) \
-	  --corner slow=$(STD_SLOW_LIB),$(SRAM_SLOW_LIB) --corner fast=$(STD_FAST_LIB),$(SRAM_FAST_LIB) \
+	  --corner slow=$(STD_SLOW_LIB),$(check_SRAM_SLOW_LIB) --corner fast=$(STD_FAST_LIB),$(check_SRAM_FAST_LIB) \
 	  $(foreach corner,slow fast,--signoff-corner $(corner)=$(call flat_corner,$(corner))) \
 	  --spef slow=$(call top_FLAT_SPEF,slow) --spef fast=$(call top_FLAT_SPEF,fast) \
 	  --block-spef slow=$(call pipe_FLAT_SPEF,slow) --block-spef fast=$(call pipe_FLAT_SPEF,fast) \

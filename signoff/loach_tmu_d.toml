@@ -1,5 +1,5 @@
 # Derivative D: revision C with a 32-line cache on 512 x 32 banks, laid out afresh with its own outline, spare clusters and port buffers.
-include = ["signoff/loach_tmu_d.limits.toml", "signoff/loach_tmu.power.toml"]
+include = ["signoff/loach_tmu_d.limits.toml", "signoff/loach_tmu_d.power.toml"]
 design = "designs/loach_tmu_d.json"
 
 [vars]
