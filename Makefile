@@ -38,7 +38,7 @@ CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-model ci-bench ci-layout ci-early ci-floorplan model bench bench-sim floorplan-files readme-picture partition-picture
 
-ci: ci-model ci-bench bench ci-layout ci-early ci-floorplan own-checks-test ci-eco ci-grade ci-revb ci-revc
+ci: ci-model ci-bench bench ci-layout ci-early ci-floorplan own-checks-test ci-eco ci-grade ci-revb ci-revc ci-revd
 
 ci-model:
 	python3 model/tmu_model.py --self-test
@@ -48,10 +48,11 @@ ci-model:
 # Sign-off's lock, design, bench, coverage and mutant checks of every
 # configuration built from RTL, five runs side by side, each in its own
 # folder. A run's log is shown once it ends.
-CI_BENCH_CONFIGS = loach_tmu tmu_pipe loach_tmu_150 tmu_pipe_150 loach_tmu_b0 tmu_pipe_b0 \
-  loach_tmu_b1 tmu_pipe_b1 loach_tmu_c tmu_pipe_c
+# The tops' mutant runs take about twice the partitions', so they start first.
+CI_BENCH_CONFIGS = loach_tmu loach_tmu_150 loach_tmu_b0 loach_tmu_b1 loach_tmu_c loach_tmu_d \
+  tmu_pipe tmu_pipe_150 tmu_pipe_b0 tmu_pipe_b1 tmu_pipe_c tmu_pipe_d
 
-ci-bench: eco-copy grade-copy revb-copy revc-copy
+ci-bench: eco-copy grade-copy revb-copy revc-copy revd-copy
 	$(MAKE) --no-print-directory -j 5 $(addprefix ci-bench-,$(CI_BENCH_CONFIGS))
 
 ci-bench-%:

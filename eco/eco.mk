@@ -114,7 +114,9 @@ dr3-12:
 	$(call dr3_run,$(ECO_DIR)/dr3/frozen,.)
 
 # continuous integration of the late change
+# The bench of these sources and cases runs in ci-bench as B0's, whose design
+# files name the same copy, so only the lock and design checks run here.
 ci-eco: eco-copy
 	$(MAKE) --no-print-directory eco-region eco-dr3 dr3-12
-	$(SIGNOFF) signoff/tmu_pipe_eco.toml --only lock,design,bench --out $(CI_OUT)/tmu_pipe_eco
-	$(SIGNOFF) signoff/loach_tmu_eco.toml --only lock,design,bench --out $(CI_OUT)/loach_tmu_eco
+	$(SIGNOFF) signoff/tmu_pipe_eco.toml --only lock,design --out $(CI_OUT)/tmu_pipe_eco
+	$(SIGNOFF) signoff/loach_tmu_eco.toml --only lock,design --out $(CI_OUT)/loach_tmu_eco
