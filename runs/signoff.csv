@@ -219,6 +219,26 @@ tmu_pipe_c,setup_slack_ns,0.280964
 tmu_pipe_c,synth_cells,11766
 tmu_pipe_c,timed_endpoints,8115
 tmu_pipe_c,wire_length_um,689562
+tmu_pipe_d,bench_fill_next_hit_cycles,2
+tmu_pipe_d,bench_fill_to_pixel_north_cycles,12
+tmu_pipe_d,bench_fill_to_pixel_south_cycles,13
+tmu_pipe_d,bench_held_fragments,64
+tmu_pipe_d,bench_hit_latency_cycles,17
+tmu_pipe_d,bench_hit_pixels_per_cycle,2
+tmu_pipe_d,bench_throttled_pixels_per_cycle,1.75
+tmu_pipe_d,cell_area_um2,304877
+tmu_pipe_d,core_area_um2,849836
+tmu_pipe_d,die_area_um2,865687
+tmu_pipe_d,excepted_endpoints,648
+tmu_pipe_d,exceptions,8
+tmu_pipe_d,hold_slack_ns,0.097645
+tmu_pipe_d,max_delays_ns,14.1897
+tmu_pipe_d,period_ns,7.299
+tmu_pipe_d,power_mw,9.80968
+tmu_pipe_d,setup_slack_ns,0.211516
+tmu_pipe_d,synth_cells,13874
+tmu_pipe_d,timed_endpoints,10044
+tmu_pipe_d,wire_length_um,860497
 tmu_pipe_eco,bench_fill_next_hit_cycles,2
 tmu_pipe_eco,bench_fill_to_pixel_north_cycles,12
 tmu_pipe_eco,bench_fill_to_pixel_south_cycles,13
