@@ -7,11 +7,13 @@
 // held over a stall is idle but used. Changes go by the path that loaded the
 // register at the previous edge; a lookup's read cut off by a reset counts
 // apart.
-module bank_read_count (
+module bank_read_count #(
+  parameter int ADDRESS_BITS = 8
+) (
   input logic       clk,
   input logic       enable,
   input logic       read,
-  input logic [7:0] address,
+  input logic [ADDRESS_BITS-1:0] address,
   input logic       request_open,
   input logic       test_mode,
   input logic       rst_n
@@ -24,7 +26,7 @@ module bank_read_count (
   longint     changes = 0;
   longint     idle[4] = '{0, 0, 0, 0};
   longint     unused[4] = '{0, 0, 0, 0};
-  logic [7:0] address_q;
+  logic [ADDRESS_BITS-1:0] address_q;
   path_t      path_q = LOOKUP;
   path_t      pending_path = LOOKUP;
   logic       pending = 1'b0;
@@ -126,8 +128,12 @@ module bank_lookup_record (
 endmodule
 
 // the request state, reset and test mode come from the pipe's tag and bank
-// blocks, found upwards by name
+// blocks, found upwards by name; derivative D's banks are the 512 x 32 macro
+`ifdef BANK_MACRO_512
+bind RM_IHPSG13_1P_512x32_c2_bm_bist bank_read_count #(.ADDRESS_BITS(9)) u_bank_read_count (
+`else
 bind RM_IHPSG13_1P_256x32_c2_bm_bist bank_read_count u_bank_read_count (
+`endif
   .clk          (A_CLK),
   .enable       (A_MEN),
   .read         (A_REN),

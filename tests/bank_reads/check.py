@@ -108,14 +108,15 @@ def parse_counts(path):
     return banks, pipes
 
 
-def build(src, build_dir, jobs):
+def build(src, build_dir, jobs, slots=16):
     (build_dir / "logs").mkdir(parents=True, exist_ok=True)
     lines = [line for line in record.file_list(src) if line != str(record.MODULE)] + [str(MODULE)]
     files = build_dir / "files.f"
     files.write_text("\n".join(lines) + "\n")
     log = build_dir / "logs" / "build.log"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps",
-               "--x-assign", "unique", "--x-initial", "unique", "--top-module", TOP,
+               "--x-assign", "unique", "--x-initial", "unique", "--top-module", TOP, f"+define+VICTIM_SLOTS={slots}",
+               *(["+define+BANK_MACRO_512"] if slots == 32 else []),
                "-f", str(files), "-Mdir", str(build_dir / "verilator"), "-j", str(jobs)]
     with open(log, "w") as handle:
         status = subprocess.run(command, cwd=src, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -148,21 +149,21 @@ def run_one(binary, src, build_dir, plusargs, period):
     return name, verdict, banks, pipes, ""
 
 
-def run_tree(src, build_dir, runs, jobs):
+def run_tree(src, build_dir, runs, jobs, slots=16):
     src = src.resolve()
     build_dir = build_dir.resolve()
     period = json.loads((src / "design.json").read_text())["clocks"][0]["period_ns"]
-    binary = build(src, build_dir, jobs)
+    binary = build(src, build_dir, jobs, slots)
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         results = list(pool.map(lambda run: run_one(binary, src, build_dir, run, period), runs))
     return {result[0]: result[1:] for result in results}
 
 
-def check(src, b1, work, runs, jobs):
+def check(src, b1, work, runs, jobs, slots=16):
     """Faults, kind and text, and the rows of the summary."""
     faults = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        tree_runs = pool.submit(run_tree, src, work / "tree", runs, jobs)
+        tree_runs = pool.submit(run_tree, src, work / "tree", runs, jobs, slots)
         b1_runs = pool.submit(run_tree, b1, work / "b1", runs, jobs) if b1 else None
         tree_results = tree_runs.result()
         b1_results = b1_runs.result() if b1_runs else None
@@ -256,6 +257,8 @@ def main():
     parser.add_argument("--summary", type=Path, help="file for the summary table")
     parser.add_argument("--result", type=Path, help="JSON file for the verdict and its faults")
     parser.add_argument("--jobs", type=int, default=min(os.cpu_count() or 1, 12))
+    parser.add_argument("--victim-slots", type=int, default=16, choices=(16, 32),
+                        help="slots of the victim order check; 32 is derivative D, whose banks are the 512 x 32 macro")
     args = parser.parse_args()
 
     runs = args.runs if args.runs else json.loads((args.src / "design.json").read_text())["bench"]["plusargs"]
@@ -263,7 +266,7 @@ def main():
         faults, rows = [("counts", "no runs")], []
     else:
         try:
-            faults, rows = check(args.src, args.b1, args.work.resolve(), runs, args.jobs)
+            faults, rows = check(args.src, args.b1, args.work.resolve(), runs, args.jobs, args.victim_slots)
         except CountError as error:
             faults, rows = [("counts", str(error))], []
 

@@ -39,7 +39,7 @@ def make_copy(src, tree, edit):
     target.write_text(source.replace(text, replacement))
 
 
-def run_check(tree, work, jobs):
+def run_check(tree, work, jobs, slots):
     result = work / "result.json"
     if result.exists():
         result.unlink()
@@ -47,7 +47,7 @@ def run_check(tree, work, jobs):
     work.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as handle:
         status = subprocess.run([sys.executable, str(CHECK), str(tree), "--work", str(work), "--result", str(result),
-                                 "--jobs", str(jobs)], stdout=handle, stderr=subprocess.STDOUT).returncode
+                                 "--jobs", str(jobs), "--victim-slots", str(slots)], stdout=handle, stderr=subprocess.STDOUT).returncode
     verdict = json.loads(result.read_text()) if result.exists() else None
     return status, verdict, log
 
@@ -92,6 +92,7 @@ def main():
     parser.add_argument("src", type=Path, help="low-power source tree to copy")
     parser.add_argument("--work", type=Path, required=True, help="own scratch folder")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--victim-slots", type=int, default=16, choices=(16, 32))
     args = parser.parse_args()
 
     src = args.src.resolve()
@@ -101,7 +102,8 @@ def main():
         make_copy(src, work / "trees" / name, edit)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(cases)) as pool:
-        results = list(pool.map(lambda case: run_check(work / "trees" / case[0], work / "checks" / case[0], args.jobs),
+        results = list(pool.map(lambda case: run_check(work / "trees" / case[0], work / "checks" / case[0], args.jobs,
+                                                      args.victim_slots),
                                 cases))
 
     report = []
