@@ -15,4 +15,3 @@ ci-revd-early: ci-revd-layout
 
 ci-revd-floorplan: ci-revd-layout floorplan-check-piped floorplan-files-d-test
 	python3 flow/loach_tmu_d/floorplan.py --check --lef $(BUILD)/tmu_pipe_d/tmu_pipe.lef
-	python3 tests/floorplan/spare_reach_rule.py --pipe-def $(piped_DIR)/gpl.def

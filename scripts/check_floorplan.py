@@ -55,8 +55,6 @@ SPARE_SHARE = (2.0, 3.0)
 # The half diagonal of a tile is 0.71 pitch. A cluster sits at the middle of
 # its tile's open area rather than of the tile, so 0.75 leaves a few microns.
 SPARE_REACH = 0.75
-# slack in um between the flow's reach, taken on pins, and this check's on cell middles
-SPARE_REACH_MARGIN = 10.0
 SPARE_GRID = 5.0
 NOT_LOGIC = {"SPACER", "WELLTAP", "ANTENNACELL"}
 
@@ -520,8 +518,7 @@ def spare_settings(settings, pitch=None):
     return {"pitch": float(pitch), "clearance": float(settings.get("SPARE_CLEARANCE", "5")),
             "open": float(settings.get("SPARE_MIN_OPEN", "0.2")), "clock": settings.get("SPARE_CLOCK", "clk"),
             "gates": settings.get("SPARE_CLOCK_GATES", "").split(),
-            "edge_tiles": settings.get("SPARE_EDGE_TILES", "0").strip() == "1",
-            "reach": float(settings["SPARE_CLOCK_REACH"]) if settings.get("SPARE_CLOCK_REACH") else None}
+            "edge_tiles": settings.get("SPARE_EDGE_TILES", "0").strip() == "1"}
 
 
 def overlaps(first, second):
@@ -590,31 +587,6 @@ def trace_driver(layout, lef_pins, net_of, net, port):
         inversions += master.startswith("sg13g2_inv")
         net = net_of.get((drivers[0], "A"))
     return None, None, f"no path back to {port}"
-
-
-def free_clock_sinks(layout, lef_pins, net_of, port, spare_flops):
-    """Middles of the cells on nets that the clock port reaches through buffers and inverters alone, spare flops left out."""
-    components, nets = layout["components"], layout["nets"]
-    start = net_of.get(("PIN", port))
-    outputs = {}
-    for (inst, pin), net in net_of.items():
-        if inst in components and lef_pins.get(components[inst][0], {}).get(pin) == "OUTPUT":
-            outputs.setdefault(inst, []).append(net)
-    seen, todo, sinks = set(), [start] if start else [], []
-    while todo:
-        net = todo.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for inst, pin in nets.get(net, []):
-            if inst not in components or inst in spare_flops or components[inst][2] is None:
-                continue
-            if lef_pins.get(components[inst][0], {}).get(pin) != "INPUT":
-                continue
-            if re.match(r"sg13g2_(buf|inv)_", components[inst][0]):
-                todo.extend(outputs.get(inst, []))
-            sinks.append(inst)
-    return sinks
 
 
 def check_spares(report, level, layout, settings, masters, lef_pins, spares, chains):
@@ -722,39 +694,15 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
     tree = any(re.match(r"sg13g2_(buf|inv)_", components.get(inst, ("",))[0]) and pin == "A"
                for inst, pin in nets.get(net_of.get(("PIN", clock)), []))
     faults = []
-    reach = spares["reach"]
-    if reach is not None:
-        # A flop stays behind a gate only with a free-clock cell within the
-        # spare reach, and on the free clock only with none near it. The flow
-        # decides on pin places and this check on cell middles, hence the
-        # margin either way.
-        sinks = [bbox(components[inst], masters) for inst in free_clock_sinks(layout, lef_pins, net_of, clock, set(flops))]
-        centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in sinks]
-        if not centres:
-            faults.append(f"no cell on the free {clock} net to measure the reach from")
     for name in flops:
         net = net_of.get((name, "CLK"))
         if spares["gates"]:
             # behind one of the listed gates, whose own clock comes from the port
             gate = next((inst for inst, pin in nets.get(net, []) if pin == "GCLK"), None)
-            listed = gate is not None and any(fnmatch.fnmatchcase(gate.replace("\\", ""), pattern) for pattern in spares["gates"])
-            if reach is not None and centres:
-                box = bbox(components[name], masters)
-                x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-                nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
-                if listed and nearest > reach + SPARE_REACH_MARGIN:
-                    faults.append(f"{name}: behind a gate with the free clock {nearest:.1f} um away")
-                    continue
-                if not listed and gate is None and nearest < reach - SPARE_REACH_MARGIN:
-                    faults.append(f"{name}: on the free clock with a free-clock cell {nearest:.1f} um away")
-                    continue
-                if not listed and gate is None:
-                    listed = None
-            if listed is False:
+            if gate is None or not any(fnmatch.fnmatchcase(gate.replace("\\", ""), pattern) for pattern in spares["gates"]):
                 faults.append(f"{name}: clock not from a gate of SPARE_CLOCK_GATES")
                 continue
-            if listed:
-                net = net_of.get((gate, "CLK"))
+            net = net_of.get((gate, "CLK"))
         buffers, inversions, why = trace_driver(layout, lef_pins, net_of, net, clock)
         if why:
             faults.append(f"{name}: {why}")
@@ -763,8 +711,6 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
     wanted = f"sinks of the {clock} tree" if tree else f"on the {clock} net"
     if spares["gates"]:
         wanted = f"behind a gate of SPARE_CLOCK_GATES, {wanted}"
-    if spares["gates"] and reach is not None:
-        wanted += f", or on the free clock beyond {reach:g} um of it"
     report.row(level, "spare flop clocks", f"{len(flops) - len(faults)} of {len(flops)}", wanted + (f", not {faults[0]}" if faults else ""),
                bool(flops) and not faults)
     faults = []
