@@ -42,7 +42,7 @@ piped_SDC = constraints/tmu_pipe.func.sdc
 piped_BOXES =
 piped_VIEWS =
 piped_GDS_INPUTS = flow/common/pin_shapes.py
-piped_FLOW_EXTRA = $(pipec_FLOW) flow/common/spare_reach.tcl
+piped_FLOW_EXTRA = $(pipec_FLOW)
 piped_CTS_EXTRA = $(pipe_CTS_INPUTS) $(addprefix flow/tmu_pipe_d/sram_clock/,detach.tcl attach.tcl post_cts.tcl)
 piped_GRT_EXTRA = $(pipe_GRT_INPUTS)
 piped_ROUTE_EXTRA = $(pipe_ROUTE_INPUTS)
@@ -114,7 +114,7 @@ topd_VIEWS = $(BUILD)/tmu_pipe_d/tmu_pipe.lef $(BUILD)/tmu_pipe_d/tmu_pipe_slow.
   $(BUILD)/tmu_pipe_d/tmu_pipe_fast.lib $(BUILD)/tmu_pipe_d/tmu_pipe_typ.lib
 topd_GDS_INPUTS = flow/common/pin_shapes.py $(BUILD)/tmu_pipe_d/final.gds
 topd_FLOW_EXTRA = $(addprefix flow/loach_tmu/,partitions.tcl pins.tcl tapcell.tcl pdn.tcl post_floorplan.tcl) \
-  flow/loach_tmu_b0/port_buffers.tcl flow/common/spares.tcl flow/common/spare_clocks.tcl flow/common/spare_reach.tcl
+  flow/loach_tmu_b0/port_buffers.tcl flow/loach_tmu_c/post_global_place.tcl flow/common/spares.tcl flow/common/spare_clocks.tcl
 topd_CTS_EXTRA =
 topd_GRT_EXTRA = flow/loach_tmu/pre_global_route.tcl
 topd_ROUTE_EXTRA =

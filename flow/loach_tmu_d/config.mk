@@ -49,6 +49,7 @@ export SCAN_MAX_LENGTH = 600
 export SCAN_NOT_LAST = *u_reset_sync*first_q*
 
 # spares and their clocks as in C, then the chains
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/loach_tmu_c/post_global_place.tcl
 export SPARE_PITCH = 105
 export SPARE_CLEARANCE = 5
 export SPARE_MIN_OPEN = 0.2
@@ -65,9 +66,3 @@ export PLACE_DENSITY = 0.6
 include $(PROJECT_DIR)/flow/loach_tmu_d/cts.mk
 include $(PROJECT_DIR)/flow/loach_tmu_d/route.mk
 include $(PROJECT_DIR)/flow/common/final.mk
-
-# spares as in C, but a spare flop stays on the free clock where no free-clock
-# sink lies within reach, 10 um under the spare reach of 100 um for the moves
-# of legalization
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/loach_tmu_d/post_global_place.tcl
-export SPARE_CLOCK_REACH = 90

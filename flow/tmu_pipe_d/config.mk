@@ -22,11 +22,5 @@ export SCAN_CHAINS = 5
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/tmu_pipe_d/fastroute.tcl
 
-# spares as in C, but a spare flop stays on the free clock where no free-clock
-# sink lies within reach, 10 um under the spare reach of 100 um for the moves
-# of legalization
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/tmu_pipe_d/post_global_place.tcl
-export SPARE_CLOCK_REACH = 90
-
 # clock tree with the banks' own clock
 include $(PROJECT_DIR)/flow/tmu_pipe_d/cts.mk
