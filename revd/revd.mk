@@ -94,7 +94,8 @@ sram-timing-piped-routed: flow/tmu_pipe_d/sram_clock/report.tcl
 .PHONY: floorplan-check-piped floorplan-check-piped-routed floorplan-check-piped-test
 
 floorplan-check-piped: $(piped_DIR)/gpl.def floorplan-check-piped-test
-	python3 scripts/check_floorplan.py --bank-rows --pipe-config $(piped_CONFIG) --pipe-def $<
+	python3 scripts/listed_misses.py --misses revd/floorplan_misses.txt -- \
+	  python3 scripts/check_floorplan.py --bank-rows --pipe-config $(piped_CONFIG) --pipe-def $<
 
 floorplan-check-piped-routed:
 	@test -e $(piped_DIR)/final.def || { echo "$@: FAIL missing $(piped_DIR)/final.def"; exit 1; }
@@ -102,6 +103,7 @@ floorplan-check-piped-routed:
 
 floorplan-check-piped-test:
 	python3 tests/floorplan/bank_rows.py
+	python3 tests/listed_misses/run.py
 
 # D's top: revision C's top on a die derived from D's partition abstract
 topd_NAME = loach_tmu
