@@ -8,3 +8,8 @@ export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_INVERTER = sg13g2_inv_8
 export SRAM_CLOCK_TRIM = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1
+
+# The layout tool's repair stopped at zero on its own estimate, and sign-off's
+# extraction then read the tag stage's path into the state gate 36 ps short,
+# so repair aims 0.1 ns above zero.
+export SETUP_SLACK_MARGIN = 0.1
