@@ -15,6 +15,8 @@ TOKENS = re.compile(r'"[^"]*"|;|[^\s;]+')
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb)")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
 FLOP_MASTER = ROLES["flop"][0]
+# repair may resize a spare flop that drives the next flop's scan input
+FLOP_FAMILY = re.compile(re.sub(r"_\d+$", "", FLOP_MASTER) + r"_\d+")
 
 
 def read_lefs(paths):
@@ -354,8 +356,8 @@ def measure(def_path, lef_paths, clock):
     for name, (master, _, first) in level.components.items():
         found = SPARE.match(name)
         if found and found[2] == "flop":
-            if master != FLOP_MASTER:
-                raise Error(f"line {first}: {name} is a {master}, not {FLOP_MASTER}")
+            if not FLOP_FAMILY.fullmatch(master):
+                raise Error(f"line {first}: {name} is a {master}, not a {FLOP_FAMILY.pattern}")
             flops.append(name)
     if not flops:
         raise Error(f"{def_path} holds no spare flop spare_<tag>_flop")
