@@ -23,6 +23,8 @@ help:
 	@echo "signoff: the released designs, the 150 MHz grade and revisions B and C to GDS, sign-off of each level and the own checks"
 	@echo "  signoff-released, signoff-grade, signoff-revb, signoff-revc: one of the four parts"
 	@echo "revision C: revc-copy, revc-traces (port traces against B1), revc-rc3 (error bit with a zero u fraction)"
+	@echo "derivative D: revd-copy, revd-tb, revd-cases, revd-own, revd-pixels, revd-reads, revd-hazards, spare-reach,"
+	@echo "  revd-power-tables, revd-reach-tables, revd-budget, revd-picture; levels piped and topd"
 	@echo "each level of the 150 MHz grade and of revisions B0 and C: the targets above with LEVEL = pipe150, top150, pipeb0, topb0, pipec or topc"
 	@echo "revision B1 on B0's routed databases: revb-synth revb-pipe revb-top mask-list"
 	@echo "handoff: the hand-off files of the released designs, the grade and revisions B and C; make -j6 drc-extra: the six tops and the six partitions against the extra rules"

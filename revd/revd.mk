@@ -227,3 +227,13 @@ revd-reads: revd-copy
 
 revd-reads-test: revd-copy
 	python3 tests/bank_reads/mutants.py $(REVD_SRC) --victim-slots 32 --work $(abspath $(REVD_DIR))/reads/test
+
+# D's routed top, drawn as the README's picture is, from its GDS as it
+# stands, so that the picture cannot start a layout run
+.PHONY: revd-picture
+
+revd-picture: flow/common/gds_picture.py
+	@test -e $(topd_DIR)/final.gds || { echo "$@: FAIL missing $(topd_DIR)/final.gds"; exit 1; }
+	mkdir -p doc/images
+	klayout -b -r flow/common/gds_picture.py -rd input=$(topd_DIR)/final.gds \
+	  -rd output=doc/images/loach_tmu_d.png -rd width=1000
