@@ -512,12 +512,19 @@ lays out and signs off C at both levels, and run R25 is the release.
        holding each spare flop behind a listed gate, seen to fail on B0's
        placement and on a spare flop put back on the clock net
        (``tests/floorplan/gated_spares.py``); the shift simulation through
-       every chain of C; sign-off's ``power_mw`` goals.
-     - covered: the spare flops fall from 0.218 mW to 0.006 mW in the
-       partition and from 0.722 mW to 0.009 mW in the top; 36 and 121
-       spare flops behind listed gates; every chain of C shifts, 4 of 460
-       flops in the partition and 24 of 316 to 460, 9,890 in all, in the
-       unit (run R24).
+       every chain of C; sign-off's ``power_mw`` goals; the reach from
+       each spare flop's clock pin to the free clock on the routed levels
+       (``make spare-reach``).
+     - power covered, reach open: the spare flops fall from 0.218 mW to
+       0.006 mW in the partition and from 0.722 mW to 0.009 mW in the top;
+       36 and 121 spare flops behind listed gates; every chain of C shifts,
+       4 of 460 flops in the partition and 24 of 316 to 460, 9,890 in all,
+       in the unit (run R24). The clock pins of 4 of the partition's 36
+       spare flops (up to 199.93 um) and of 60 of the top's 121 (up to
+       865.45 um) lie beyond the spare reach of 100 um from the free
+       clock, so a metal change on those flops needs a longer clock wire
+       (run R26; *Loach-TMU specification*, section Reach of the spare
+       flops' clock pins).
    * - RC-2
      - Gating every register group that can hold raises power where a
        stage loads every cycle. At e = 1 each new gate adds about 5 uW,
@@ -627,7 +634,12 @@ there.
        internal checks show DR-1 and DR-6 reaching their hazards; the case
        check (``make revd-cases``), seen to fail on cases that differ
        elsewhere (``make revd-cases-test``).
-     - open: no result on D recorded yet.
+     - covered: 12 of 12 locked runs pass on D's copy with the internal
+       checks; the hazard monitor (``make revd-hazards``) counts 8 fills into
+       a held read's slot in each DR-1 episode and 4 a pipe into a slot that
+       the same lookup hit in DR-6, as the model does, and fails on C's cases;
+       the case check passes on the real pair and 22 bad inputs fail (run
+       R26).
    * - RD-2
      - If the 32-line compare takes the spare cycle, hit latency is 18, but
        every latency probe of the locked bench requires exactly 17 and the
@@ -640,7 +652,9 @@ there.
        either tag cycle compares again after each fill.
      - The locked bench's latency probes on D (``make revd-tb``); the DR-6
        case through a split tag stage, if one is built.
-     - open: no result on D recorded yet.
+     - covered: the tag stage fits one cycle (+4.178 ns synthesized, +1.08 ns
+       placed with ideal clocks), so the hit latency stays 17 and no spare
+       cycle is taken; the latency probes pass on D (run R26).
    * - RD-3
      - C's column of four banks with two capture channels is
        4 x 191.34 + 2 x 128.52 + 12.50 = 1,034.9 um tall with the
@@ -656,7 +670,11 @@ there.
        (``make floorplan-check-piped`` and ``make
        floorplan-check-piped-routed``); congestion and timing of D's placed
        and routed partition.
-     - open: no result on D recorded yet.
+     - covered, with one listed miss: the bank rows, aspect 1.052 and
+       utilization pass on the placed and routed partition; global route ends
+       without overflow and both levels sign off; the placed partition misses
+       the spare share (3.23% against 2 to 3%), which
+       ``revd/floorplan_misses.txt`` lists (run R26).
    * - RD-4
      - The 512 x 32 macro takes 36.0 pJ a read and 42.3 pJ a write at the
        typical corner, against 26.0 and 33.4 pJ. At C's bank activity the
@@ -671,7 +689,10 @@ there.
        skipped read of a repeated word if its measured rate pays.
      - D's power tables by class, unit and bank beside C's; sign-off's
        ``power_mw`` goals at both levels.
-     - open: no result on D recorded yet.
+     - covered: sign-off gives 9.318 mW a partition and 44.916 mW for the unit
+       against 10.0 and 48.0 mW, and the power tables of C and D stand side by
+       side; of the planned levers only the early macro clock was taken, and
+       the others were not needed for the goals (run R26).
    * - RD-5
      - C has 4 x 460 flops in a partition. D adds 448 tag, valid and error
        flops, a few pointer and address bits and about 8 spares, about
@@ -682,7 +703,9 @@ there.
        ``scan_out[4:0]``, and 28 chains at the top's pins.
      - The floorplan check's chain lengths and the shift simulation through
        every chain of D.
-     - open: no result on D recorded yet.
+     - covered: five chains of 461 to 462 flops a partition and 28 at the
+       top's pins, 323 to 462 flops, every one shifted by the simulation of
+       D's assembly (run R26).
    * - RD-6
      - The plan sized the core to 56% of the core less the SRAM area and
        the halos, while the specification's utilization is the cell area
@@ -695,7 +718,8 @@ there.
        measure.
      - The floorplan check's utilization of D's routed partition (``make
        floorplan-check-piped-routed``).
-     - open: no result on D recorded yet.
+     - covered: the routed partition holds its cells at 57.74% of the core
+       less the SRAM area (run R26).
    * - RD-7
      - With the test-mode mask behind the capture register, a capture cycle
        in test mode loads the disabled macro's unknown word into 128 flops,
@@ -709,7 +733,11 @@ there.
      - The test-mode unknown check of DR-5 on D, requiring the capture
        flops to keep their value through a test-mode capture; the locked
        test-mode run and the four-state simulation after reset on D.
-     - open: no result on D recorded yet.
+     - covered: the 128 capture flops keep their value through a test-mode
+       capture with the macros' outputs unknown (``xcheck_testmode`` with
+       ``--expect keep``); the locked test-mode run passes and the reset
+       simulation of the RTL, synthesized and final netlists settles every
+       control output (run R26).
    * - RD-8
      - Pipe 0 fills line A with one SLVERR beat, and a later read of A
        would answer OKAY. After 16 more fills C has evicted A and reads it
@@ -723,7 +751,10 @@ there.
        and the interface say so.
      - The pixel comparison of D against C on every locked bench run
        (``make revd-pixels``) and D's own cases (``make revd-own``).
-     - open: no result on D recorded yet.
+     - covered: D's pixels equal C's on all 12 locked runs, on both case sets,
+       and on both own cases, whose reads show the cache's size (own_reuse 24
+       against C's 72 a pipe, own_wrap 53 against 85); the specification and
+       the interface state the condition (run R26).
 
 These cases were worked through derivative D without finding a fault: the
 macro sizes and the 9-bit bank address {slot, quad}, the 26-bit tag at six

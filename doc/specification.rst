@@ -1711,6 +1711,44 @@ row RC-3. ``make signoff-revc`` runs all of this, the two sign-off runs
 and the own checks of C's assembly, after building the released changed
 top against which C's top is held. ``make handoff-c`` writes C's hand-off.
 
+Reach of the spare flops' clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal change that uses a spare flop behind a quiet gate must move its
+clock pin to the free clock, which runs ahead of every clock gate, within
+the spare reach of 100 um. ``scripts/spare_reach.py`` measures this on a
+routed level (``make spare-reach``). The free clock is the net of the
+``clk`` port and every net that it reaches through buffers, inverters and
+delay cells alone. A flop's reach is the Manhattan distance from the
+nearest shape of its CLK pin to the nearest shape of any pin on the free
+clock, the shortest rectilinear wire that a change could lay. Detours
+around the macros and partitions can only lengthen it. The report also
+gives the distance to the nearest wire of the free clock.
+
+=================  ============  ================  ===========================
+Level              Spare flops   Beyond 100 um     Farthest
+=================  ============  ================  ===========================
+``tmu_pipe_c``     36            4                 199.93 um
+``loach_tmu_c``    121           60                865.45 um
+``tmu_pipe_d``     49            20                277.56 um
+``loach_tmu_d``    180           107               996.25 um
+=================  ============  ================  ===========================
+
+The claim of row PW-7 therefore does not hold. In the partitions the flops
+beyond reach sit at the north and south ends, away from the free clock's
+few sinks. In the tops the free clock feeds only the spine's own free
+flops, the clock gates and the partitions' clock pins, so it reaches
+neither the channels nor the ends of the spine. Every flop beyond reach is
+listed in ``doc/reach/``, written by ``make revd-reach-tables``. A trial of
+D (run R26) kept each spare flop on the free clock where no free-clock
+cell lay within 90 um at placement. It brought every spare flop of D
+within reach (58.15 um in the partition, 83.22 um in the top), but the
+free clock then reached 140 of the top's 180 spare flops, and the unit
+drew 48.949 mW against its goal of 48.0 mW (0.826 mW in spare cells and
+1.56 mW more clock tree than C's). D therefore keeps C's rule, and a metal
+change on a spare flop beyond reach must also route its clock farther or
+take its clock from the gate's branch.
+
 Derivative D: a 32-line cache on 512 x 32 banks
 -----------------------------------------------
 
@@ -1810,6 +1848,13 @@ so a lookup is complete after at most four fills. It raises ``miss_valid``
 only when no read waits between its tag stage and its bank output registers
 (section Fills against held reads). A configuration packet invalidates
 every line of its level.
+
+A line's tag fields are written in the cycle after its request, from the
+request registers and the fill slot, by one flop ``tag_write`` that holds
+the write for a cycle. This takes the 32 line tag flops and their gates off
+the miss path. No lookup can read the old fields in that cycle, because the
+line is already invalid and no fill or configuration packet for it can
+arrive before the write.
 
 Tag stage
 ~~~~~~~~~
@@ -1987,17 +2032,97 @@ recorded.
 Measured figures of D
 ~~~~~~~~~~~~~~~~~~~~~
 
-Run R26 lays out and signs off D at both levels. D's synthesized cell count
-and cell area, the tag stage's timing, the outlines as routed with their
-utilization, the measured slacks of the read path, the SRAM inputs and the
-capture flops at both corners, and power as signed off are given here once
-run R26 is recorded.
+Run R26 lays out and signs off D at both levels from the RTL of its freeze.
+The tag stage fits one cycle, so the hit latency stays 17 (the bench's
+figure on D) and D's cases expect C's latencies.
+
+==========================================  ==================  ==================
+Figure                                      ``tmu_pipe_d``      ``tmu_pipe_c``
+==========================================  ==================  ==================
+cells at synthesis                          13,874              11,766
+cell area at synthesis                      229,888 um2         187,253 um2
+flops at synthesis                          2,259               1,804
+clock gates at synthesis                    58                  38
+tag stage into the bank address register,   +4.178 ns           +4.363 ns
+synthesized, ideal clocks, no wire
+tag stage, placed, ideal clocks             +1.08 ns            \-
+routed cells                                18,107              15,250
+routed cell area                            306,596 um2         \-
+utilization as routed                       57.74%              60.78%
+scan chains                                 5 of 461 to 462     4 of 460
+spare clusters, spare flops on a gate       49, 49              36, 36
+==========================================  ==================  ==================
+
+The banks' clocks are taken off the tree before it is built and attached
+after it, each through a buffer on a net of the free-running tree and a
+trim cell beside its pin, chosen for the lead nearest 0.5 ns
+(``flow/tmu_pipe_d/sram_clock/attach.tcl``, which stops on a lead more than
+0.1 ns off). ``make sram-timing-piped-routed`` gives, on the routed
+database with extracted parasitics and propagated clocks:
+
+=================================  ==================  ==================
+Figure                             Slow corner         Fast corner
+=================================  ==================  ==================
+``A_CLK`` lead                     0.504 to 0.593 ns   0.213 to 0.282 ns
+read path setup                    +0.321 to +0.477    \-
+read path hold                     \-                  +1.948 to +2.016
+``A_ADDR`` setup, hold             > +5.83, +0.414     > +6.49, +0.155
+``A_DIN`` setup, hold              > +5.59, +0.336     > +6.45, +0.134
+``A_MEN``, ``A_REN``, ``A_WEN``    > +2.64, > +1.07    > +5.38, > +0.39
+=================================  ==================  ==================
+
+Sign-off of ``tmu_pipe_d`` in run R26 gives SIGNOFF PASS with setup
++0.167 ns at the slow corner, hold +0.126 ns at the fast corner and
+9.318 mW on the locked workload against the goal of 10.0 mW. The read path
+of bank 3 keeps +0.321 ns, under the 0.4 ns that section Revision C keeps
+on the read path of a macro clocked early (review row RC-4). That margin is
+open in D. A later capture clock, which the stage after the capture flops
+pays, is the lever that the plan leaves for it. The power tables of C and D by class,
+unit and bank stand side by side below and in
+``doc/power/loach_tmu_d.rst``, written by ``make revd-power-tables``.
+
+.. include:: power/tmu_pipe_d.rst
+
+The top on D's routed partitions:
+
+==========================================  ==================  ==================
+Figure                                      ``loach_tmu_d``     ``loach_tmu_c``
+==========================================  ==================  ==================
+die                                         2829.12 x 1886.22   2364.48 x 1576.26
+                                            um                  um
+cells at synthesis                          6,368               \-
+routed cells, fill left out                 12,577              11,874
+routed cell area                            254,510 um2         242,473 um2
+spare clusters, spare flops on a gate       180, 180            121, 121
+setup, slow corner (sign-off)               +0.632 ns           +0.480 ns
+hold, fast corner (sign-off)                +0.069 ns           +0.074 ns
+flat setup and hold over both modes         +0.167, +0.069 ns   +0.365, +0.074 ns
+power, unit, locked workload                44.916 mW           41.207 mW
+power, top's own cells                      7.644 mW            7.225 mW
+==========================================  ==================  ==================
+
+Both levels give SIGNOFF PASS in run R26, the unit at 44.916 mW against its
+goal of 48.0 mW. The own checks pass on D's assembly: the shift simulation
+through all 28 chains (323 to 462 flops), the reset simulation of the RTL,
+synthesized and final netlists, the test-mode capture with the capture
+flops kept, flat timing and the IR split (0.10% and 0.13% of the supply).
+
+.. include:: power/loach_tmu_d.rst
 
 RTL freeze of D
 ~~~~~~~~~~~~~~~
 
-D's RTL freeze commit and the outlines fixed with it are given here at D's
-RTL freeze.
+D's RTL is frozen at commit fac77c1, the commit of ``revd/01-cache.patch``
+that run R26 lays out. The first full pass called for no further RTL
+change: both levels give SIGNOFF PASS, every path meets timing at both
+corners, flat as well, and the tag stage keeps its one cycle. The outlines as routed, which join the limits as goals:
+
+=================  =====================  ======  ================================================
+Level              Width x height         Aspect  Utilization
+=================  =====================  ======  ================================================
+``tmu_pipe_d``     954.24 x 907.20 um     1.052   57.74% of the core less the SRAM area, as routed
+``loach_tmu_d``    2829.12 x 1886.22 um   1.500   spine 900.48 um, channels 49.14 um
+=================  =====================  ======  ================================================
 
 Building derivative D
 ~~~~~~~~~~~~~~~~~~~~~

@@ -464,6 +464,44 @@ All four run in ``make signoff-revc``, and the bad-input tests, the case
 and the count's mutants in CI. C's copy passes every run of ``tb/run.sh``
 in Verilator with the checks inside the design.
 
+Derivative D
+------------
+
+Derivative D runs on its own copy (``make revd-copy``), C's copy with D's
+RTL patch, a model and cases patch and a bench patch. The model holds 32
+slots, and ``revd/refresh.sh`` regenerates the cases from it with leading
+fills before each DR-1 episode and before each of DR-6's two hazards, so
+that the 32-slot pointer wraps as the 16-slot one did. With a 16-slot model
+the same generator writes C's cases byte for byte. The bench patch binds
+the checks inside the design to the 512 x 32 macro and gives the victim
+order check 32 slots.
+
+``make revd-tb`` runs the model's self-test, the generator's check and the
+12 locked runs with the checks inside the design (all pass, latency 17).
+``make revd-cases`` holds D's cases to C's: they may differ only in the
+FILLS counts, in leading blocks of fragment beats with their pixels before
+the named DR-1 and DR-6 notes, and, only with ``REVD_TAG_CYCLE=1``, in the
+expected latency. ``make revd-cases-test`` gives it 22 cases, among them a
+changed pixel, records inserted mid-case, leading fills in a case that
+takes none, a block left out and C's cases offered as D's. ``make
+revd-hazards`` binds a monitor in each partition that counts the fills into
+a held read's slot (DR-1) and into a slot that the same lookup hit (DR-6),
+and compares them with the model. D's cases give 8 a DR-1 episode and 4 a
+pipe in DR-6, and C's cases run on D reach neither, although their bench
+runs pass.
+
+``make revd-pixels`` records every locked run on both RTLs with both case
+sets and compares the pixel streams of each pipe and of the unit in order,
+without their cycles (``scripts/compare_pixels.py``). A run on the other
+design's cases counts only if its bench stopped on the fill count, its
+last check, and each design must pass its own cases. ``make
+revd-pixels-test`` shows the comparison failing on a changed pixel, error
+bit or keep, two swapped pixels and a dropped last pixel (35 cases).
+``make revd-own`` writes the two own cases from each model, runs each
+version on its own design and requires it to fail on the other's on the
+read count. ``make revd-reads`` and ``revd-reads-test`` run C's bank read
+check on D with the 512 x 32 macro.
+
 Known weaknesses
 ----------------
 
@@ -482,6 +520,10 @@ Known weaknesses
 * The held figure and the fill timings are exact. A change to a buffer
   depth or to a register of the fill path changes them, and the interface
   and the generator's constants must then change together.
+* D's errors case chooses its fragments against a shadow 16-slot cache so
+  that C's stimulus stays, and so puts a lone bad texel under only about
+  254 of D's 512 (pipe, slot, bank) places by a rough replay count. No own
+  case of D aims at the other slots.
 * Four mutants still survive the sign-off draws of each design, which build
   the design flattened and run only the bench of its design description. None of them can
   change a port in any cycle, and only the checks inside the design, which

@@ -112,6 +112,16 @@ R25    c7db6ab  all 12     release    \-      0      \-      \-        0      \-
                                                                                           all twelve; ten DEFs
                                                                                           equal R23; handoff
                                                                                           complete
+R26    fac77c1  pipe d     synthesis  \-      \-     \-      \-        \-     \-          D's RTL, 13,874 cells,
+                                                                                          tag stage +4.178
+R26    3ca1f73  pipe d     sign-off   +0.212  0      +0.098  0         0      304,877     trial, far spares on
+                                                                                          the free clock, PASS
+R26    56c7fc0  top d      sign-off   +0.898  0      +0.045  \-        0      255,834     trial, 48.949 mW over
+                                                                                          the goal
+R26    eb58d9b  pipe d     sign-off   +0.167  0      +0.126  0         0      306,596     spares on gates,
+                                                                                          repair margin, PASS
+R26    eb58d9b  top d      sign-off   +0.632  0      +0.069  \-        0      254,510     44.916 mW, PASS, RTL
+                                                                                          freeze at fac77c1
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -142,3 +152,4 @@ Records
 * ``r23_rebuild.rst``: release 1.2.1 rebuilt on a second machine, and the partitions against the extra rules.
 * ``r24_revc.rst``: revision C, B1's power broken down, the levers, trial and closure.
 * ``r25_release.rst``: release 1.3, all twelve configurations and the whole hand-off from a clean checkout.
+* ``r26_revd.rst``: derivative D, its first full pass at both levels, the spare reach trial and D's RTL freeze.
