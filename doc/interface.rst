@@ -513,9 +513,8 @@ a configuration packet for its level or a reset.
 
 The hit latency is 17 cycles, and the figures of sections Timing of a hit,
 Holding under back-pressure and Timing of a fill are those of the released
-design, while D's tag stage takes one cycle. If it takes the spare cycle
-of the pipeline, the hit latency becomes 18, the bound, and those figures
-are given again at D's RTL freeze.
+design. D's tag stage takes one cycle at its RTL freeze (commit fac77c1),
+so none of them changes.
 
 .. list-table::
    :header-rows: 1
@@ -531,5 +530,8 @@ are given again at D's RTL freeze.
        20 to the top's own flops
 
 A partition of D has five chains, ``scan_in[4:0]`` and ``scan_out[4:0]``,
-of at most 600 flops each. D's partition and top have new outlines, which
-are given here at D's RTL freeze.
+of at most 600 flops each. D is not a drop-in for the released top. Its
+partition is 954.24 x 907.20 um and its die 2829.12 x 1886.22 um, fixed at
+D's RTL freeze (*Loach-TMU specification*, section RTL freeze of D), with
+C's arrangement of the ports: fragments on the west edge, pixels on the
+east, AXI on the north.
