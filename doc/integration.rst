@@ -638,6 +638,10 @@ rather than from the free clock, so a later metal change that uses a spare
 flop must also move its clock pin to a free-clock leaf within reach. The
 hand-off's spare lists name each spare cell with its place, as for B0.
 
+The clock pins of 4 of C's 36 spare flops in the partition and of 60 of
+its 121 in the top lie beyond the spare reach of 100 um from the free
+clock (run R26), so such a change on those flops needs a longer clock wire.
+
 Hand-off
 --------
 
@@ -931,3 +935,23 @@ Not checked
 * The spare list takes the output pins of the twelve spare cells from a
   table of their masters and is checked only on its own bad inputs and on
   B0's and B1's layouts.
+
+Derivative D
+------------
+
+Derivative D is revision C with 32 cache lines a pipe on four 512 x 32
+banks (*Loach-TMU specification*, section Derivative D: a 32-line cache on
+512 x 32 banks). It is not a drop-in: its partition is 954.24 x 907.20 um,
+its die 2829.12 x 1886.22 um, and its top carries 28 scan chains. Its
+clock, modes, outside delays, latency and throughput are C's. D's first
+pass signs off at both levels (run R26), but D is not released, and its
+hand-off, timing models and extra-rule DRC are not built yet.
+
+A line of D keeps its error bit until it is replaced. D gives C's pixels
+only where the memory answers every read of a line the same way. With a
+memory whose answer changes, D can report an error on a pixel that C,
+having fetched the line again, reports clean, and a chip that retries an
+erroneous read must invalidate the line's level by a configuration packet
+to make D fetch it again. The spare flops' clock pins of 20 of D's 49 in
+the partition and of 107 of its 180 in the top lie beyond the spare reach
+of 100 um from the free clock.
