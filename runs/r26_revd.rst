@@ -98,7 +98,8 @@ revd-reads-test`` catches on D, and those that only the checks inside the
 design see. The twelve earlier final DEFs in the build folder equal the
 checksums of run R25, and no input of their layouts changed since commit
 c7db6ab. CI on a clean clone of commit f6f2953 passed in 1,187 s with the
-partition's sign-off running beside it.
+partition's sign-off running beside it. CI on a clean clone of commit c2b5c53,
+with an empty home folder, passed in 1,133 s.
 
 What failed or was not checked
 ------------------------------
