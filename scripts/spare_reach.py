@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import statistics
 import sys
+import textwrap
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -13,14 +15,17 @@ PIN_RECT = re.compile(r"\+ LAYER \S+ (?:[A-Z]+ \d+ )*\( (-?\d+) (-?\d+) \) \( (-
 PIN_POLYGON = re.compile(r"\+ POLYGON \S+ (?:[A-Z]+ \d+ )*((?:\( -?\d+ -?\d+ \) ?)+)")
 TOKENS = re.compile(r'"[^"]*"|;|[^\s;]+')
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb)")
+INVERTER = re.compile(r"sg13g2_inv_")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
+CLOCK_PIN = "CLK"
 FLOP_MASTER = ROLES["flop"][0]
 # repair may resize a spare flop that drives the next flop's scan input
 FLOP_FAMILY = re.compile(re.sub(r"_\d+$", "", FLOP_MASTER) + r"_\d+")
 
 
 def read_lefs(paths):
-    """Macros as {name: (width, height, {pin: (direction, [rects])}, file)}, in microns from the lower left corner."""
+    """Macros as {name: (width, height, {pin: (direction, [rects])}, class, file)}, in microns from the lower left
+    corner."""
     macros = {}
     for path in paths:
         try:
@@ -33,7 +38,7 @@ def read_lefs(paths):
         found = read_macros(path, tokens)
         for name in found:
             if name in macros:
-                raise Error(f"{path}: macro {name} is defined again, first in {macros[name][3]}")
+                raise Error(f"{path}: macro {name} is defined again, first in {macros[name][4]}")
         macros.update({name: macro + (path,) for name, macro in found.items()})
     return macros
 
@@ -71,7 +76,7 @@ def read_macros(path, tokens):
             raise Error(f"{path} line {number}: MACRO without a name")
         name = tokens[at + 1][0]
         at += 2
-        size, origin, pins = None, (0.0, 0.0), {}
+        size, origin, pins, kind = None, (0.0, 0.0), {}, ""
         pin = None
         port = obstruction = False
         while True:
@@ -108,6 +113,8 @@ def read_macros(path, tokens):
             try:
                 if words[0] == "SIZE" and pin is None and not obstruction:
                     size = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and pin is None and not obstruction:
+                    kind = " ".join(words[1:])
                 elif words[0] == "ORIGIN" and pin is None:
                     origin = (float(words[1]), float(words[2]))
                 elif words[0] == "DIRECTION" and pin is not None and not port:
@@ -127,7 +134,7 @@ def read_macros(path, tokens):
             raise Error(f"{path} line {number}: macro {name} has no SIZE")
         macros[name] = (size[0], size[1], {pin: (direction, [(x1 + origin[0], y1 + origin[1], x2 + origin[0], y2 + origin[1])
                                                               for x1, y1, x2, y2 in rects])
-                                           for pin, (direction, rects) in pins.items()})
+                                           for pin, (direction, rects) in pins.items()}, kind)
     return macros
 
 
@@ -262,6 +269,8 @@ class Level:
         self.net_of = {member: name for name, members in self.nets.items() for member in members}
 
     def master(self, instance):
+        if instance not in self.components:
+            raise Error(f"a net reaches {instance}, which COMPONENTS lacks")
         master = self.components[instance][0]
         if master not in self.macros:
             raise Error(f"line {self.components[instance][2]}: {instance} is a {master}, which no LEF defines")
@@ -273,6 +282,9 @@ class Level:
             raise Error(f"{instance} ({self.components[instance][0]}) has no pin {pin} in its LEF")
         return pins[pin][0]
 
+    def is_block(self, instance):
+        return instance != "PIN" and self.master(instance)[3].startswith("BLOCK")
+
     def shapes(self, instance, pin):
         """The pin's rectangles in the level's coordinates, in database units."""
         if instance == "PIN":
@@ -282,12 +294,10 @@ class Level:
             if not shapes:
                 raise Error(f"line {first}: the port {pin} has no placed shape")
             return shapes
-        if instance not in self.components:
-            raise Error(f"a net reaches {instance}, which COMPONENTS lacks")
+        width, height, pins, _, _ = self.master(instance)
         master, placement, first = self.components[instance]
         if placement is None:
             raise Error(f"line {first}: {instance} is not placed")
-        width, height, pins, _ = self.master(instance)
         if pin not in pins or not pins[pin][1]:
             raise Error(f"{instance} ({master}) has no shape for pin {pin} in its LEF")
         scale = self.units
@@ -295,30 +305,95 @@ class Level:
         return [turn_rect(tuple(round(value * scale) for value in rect), orient, x, y,
                           round(width * scale), round(height * scale), first) for rect in pins[pin][1]]
 
+    def repeaters(self, net):
+        """Repeaters driven by a net, as (instance, output net, 1 for an inverter and 0 otherwise)."""
+        found = []
+        for instance, pin in self.nets[net]:
+            if instance == "PIN" or not REPEATER.match(self.components.get(instance, ("",))[0]):
+                continue
+            if self.direction(instance, pin) != "INPUT":
+                continue
+            turn = 1 if INVERTER.match(self.components[instance][0]) else 0
+            for output, (direction, _) in self.master(instance)[2].items():
+                if direction == "OUTPUT" and (instance, output) in self.net_of:
+                    found.append((instance, self.net_of[(instance, output)], turn))
+        return found
+
     def free_nets(self):
-        """Nets reached from the clock port through buffers, inverters and delay cells alone."""
-        start = self.net_of.get(("PIN", self.clock))
+        """Nets reached from the clock port through buffers, inverters and delay cells alone, each with its set of
+        phases: 0 for the port's own and 1 for the inverse."""
         if self.clock not in self.ports:
             raise Error(f"the design has no port {self.clock}")
+        start = self.net_of.get(("PIN", self.clock))
         if start is None:
             raise Error(f"no net on the clock port {self.clock}, so no free clock net")
-        free, queue = [], [start]
+        phases, queue = {}, [(start, 0)]
         while queue:
-            net = queue.pop(0)
-            if net in free:
+            net, phase = queue.pop(0)
+            if phase in phases.setdefault(net, set()):
                 continue
-            free.append(net)
-            for instance, pin in self.nets[net]:
-                if instance == "PIN" or not REPEATER.match(self.components.get(instance, ("",))[0]):
-                    continue
-                if self.direction(instance, pin) != "INPUT":
-                    continue
-                for output, (direction, _) in self.master(instance)[2].items():
-                    if direction == "OUTPUT" and (instance, output) in self.net_of:
-                        queue.append(self.net_of[(instance, output)])
-        if not any(instance != "PIN" for net in free for instance, _ in self.nets[net]):
+            phases[net].add(phase)
+            queue += [(below, phase ^ turn) for _, below, turn in self.repeaters(net)]
+        if not any(instance != "PIN" for net in phases for instance, _ in self.nets[net]):
             raise Error(f"the clock net {start} reaches no cell, so no free clock net")
-        return free
+        return phases
+
+    def endpoints(self, net, seen):
+        """Pins that a net reaches directly or through repeaters, leaving out the repeaters and antenna diodes."""
+        found = []
+        for instance, pin in self.nets[net]:
+            if instance != "PIN":
+                if self.direction(instance, pin) == "OUTPUT" or "ANTENNACELL" in self.master(instance)[3]:
+                    continue
+                if REPEATER.match(self.components[instance][0]):
+                    continue
+            found.append((instance, pin))
+        for _, below, _ in self.repeaters(net):
+            if below not in seen:
+                seen.add(below)
+                found += self.endpoints(below, seen)
+        return found
+
+    def left_out(self, net, phases):
+        """Why the pins of a free clock net never count, or None where they do."""
+        def name(instance, pin):
+            return f"{instance}/{pin} ({self.components[instance][0]})"
+
+        ports = [pin for instance, pin in self.nets[net] if instance == "PIN"]
+        if ports:
+            return f"net of the {ports[0]} port"
+        blocks = [member for member in self.nets[net] if self.is_block(member[0])]
+        if blocks:
+            return f"into {name(*blocks[0])}" + (f" and {len(blocks) - 1} more" if len(blocks) > 1 else "")
+        ends = self.endpoints(net, {net})
+        if ends and all(self.is_block(instance) for instance, _ in ends):
+            return f"ahead of {name(*ends[0])}" + (f" and {len(ends) - 1} more" if len(ends) > 1 else "") + " alone"
+        if phases == {1}:
+            return "opposite phase"
+        if phases != {0}:
+            return "both phases"
+        return None
+
+    def free_pins(self, phases):
+        """Clock pins of the registers and clock gates on the free clock, as (instance, pin, net, kind) with the
+        kind register, gate or spare, and the free clock nets left out with the reason."""
+        pins, left = [], []
+        for net, found in phases.items():
+            reason = self.left_out(net, found)
+            if reason:
+                left.append((net, reason))
+                continue
+            for instance, pin in self.nets[net]:
+                if instance == "PIN" or pin != CLOCK_PIN:
+                    continue
+                if not self.master(instance)[3].startswith("CORE") or self.direction(instance, pin) != "INPUT":
+                    continue
+                if SPARE.match(instance):
+                    kind = "spare"
+                else:
+                    kind = "gate" if CLOCK_GATE.match(self.components[instance][0]) else "register"
+                pins.append((instance, pin, net, kind))
+        return pins, left
 
     def source(self, net):
         """The clock gate behind which a net lies, 'free clock', or why neither."""
@@ -342,6 +417,51 @@ class Level:
         return "no driver"
 
 
+ARRIVAL_PIN = re.compile(r"pin (register|gate|macro) (\S+) (?:none|([\^v]) (-?\d[\d.eE+-]*) (-?\d[\d.eE+-]*))")
+
+
+def read_arrivals(corner, path, design, clock):
+    """One corner's clock arrivals as {pin: (kind, edge of the clock, early, late)}, None for a pin without one."""
+    try:
+        lines = [line.strip() for line in Path(path).read_text().splitlines()]
+    except (OSError, UnicodeDecodeError) as error:
+        raise Error(f"{path}: {getattr(error, 'strerror', None) or 'not a text file'}")
+    for number, head in enumerate((f"corner {corner}", f"design {design}", f"clock {clock}"), 1):
+        if len(lines) < number or lines[number - 1] != head:
+            found = lines[number - 1][:60] if len(lines) >= number else "the end of the file"
+            raise Error(f"{path} line {number}: {found} where '{head}' belongs")
+    pins, count = {}, 0
+    for number, line in enumerate(lines[3:], 4):
+        end = re.fullmatch(r"end (\d+)", line)
+        if end:
+            if int(end[1]) != count:
+                raise Error(f"{path} line {number}: {line} after {count} pins")
+            if any(lines[number:]):
+                raise Error(f"{path} line {number}: lines after the end line")
+            return pins
+        found = ARRIVAL_PIN.fullmatch(line)
+        try:
+            kind, name, edge, early, late = found.groups()
+            pins[name.replace("\\", "")] = (kind, edge, float(early), float(late)) if edge else None
+        except (AttributeError, ValueError):
+            raise Error(f"{path} line {number}: cannot read {line[:60]}")
+        count += 1
+    raise Error(f"{path} has no end line, so it is cut short")
+
+
+def mean(times):
+    return (times[2] + times[3]) / 2
+
+
+def reference(pins, path):
+    """Least, median and greatest arrival over the level's own registers, and their count."""
+    times = sorted(mean(entry) for name, entry in pins.items()
+                   if entry and entry[0] == "register" and entry[1] == "^" and not SPARE.match(name.rsplit("/", 1)[0]))
+    if not times:
+        raise Error(f"{path} times no register of the level on the clock's rising edge")
+    return times[0], statistics.median(times), times[-1], len(times)
+
+
 def gap(first, second):
     """Manhattan distance between two rectangles, zero where they touch."""
     dx = max(0, second[0] - first[2], first[0] - second[2])
@@ -349,43 +469,62 @@ def gap(first, second):
     return dx + dy
 
 
-def measure(def_path, lef_paths, clock):
+def measure(def_path, lef_paths, clock, arrivals):
     level = Level(def_path, lef_paths, clock)
 
     flops = []
     for name, (master, _, first) in level.components.items():
         found = SPARE.match(name)
-        if found and found[2] == "flop":
+        if found and re.fullmatch(r"flop[23]?", found[2]):
             if not FLOP_FAMILY.fullmatch(master):
                 raise Error(f"line {first}: {name} is a {master}, not a {FLOP_FAMILY.pattern}")
             flops.append(name)
     if not flops:
         raise Error(f"{def_path} holds no spare flop spare_<tag>_flop")
 
-    free = level.free_nets()
-    targets = []
-    for net in free:
-        for instance, pin in level.nets[net]:
-            targets.append((f"{instance}/{pin}" if instance != "PIN" else f"port {pin}", net, level.shapes(instance, pin)))
-
-    routing = [rect for net in free for rect in wires(*level.texts[net])]
-    if not routing:
+    phases = level.free_nets()
+    if not [rect for net in phases for rect in wires(*level.texts[net])]:
         raise Error(f"{def_path} has no wiring on the free clock, so it is not a routed level")
+    pins, left = level.free_pins(phases)
+    if not [kind for _, _, _, kind in pins if kind != "spare"]:
+        raise Error(f"no register or clock gate of the level has its {CLOCK_PIN} on the free clock, "
+                    "so there is no free-clock pin")
+    targets = [(f"{instance}/{pin}", net, kind, level.shapes(instance, pin)) for instance, pin, net, kind in pins]
+
+    # arrivals of every free-clock pin at each corner
+    timing = {}
+    names = [target.replace("\\", "") for target, _, _, _ in targets]
+    for corner, path in arrivals:
+        arrival = read_arrivals(corner, path, level.design, clock)
+        missing = [name for name in names if name not in arrival]
+        if missing:
+            raise Error(f"{path} lacks {len(missing)} of the {len(names)} free-clock pins, first {missing[0]}")
+        for name in names:
+            if arrival[name] is None:
+                raise Error(f"{path}: {name} has no arrival of {clock}")
+            if arrival[name][1] != "^":
+                raise Error(f"{path}: {name} is timed from the falling edge of {clock}, though the tree gives it "
+                            "the clock's own phase")
+        timing[corner] = (arrival, reference(arrival, path))
 
     rows = []
     for name in sorted(flops):
         shapes = level.shapes(name, "CLK")
         net = level.net_of.get((name, "CLK"))
-        best = None
-        for target, target_net, target_shapes in targets:
+        best, register = None, None
+        for target, target_net, kind, target_shapes in targets:
+            # a spare flop already on the free clock needs no change, but another one's pin is no register
+            if kind == "spare" and target != f"{name}/CLK":
+                continue
             distance = min(gap(shape, other) for shape in shapes for other in target_shapes)
             if best is None or distance < best[0]:
                 best = (distance, target, target_net)
-        wire = min(gap(shape, rect) for shape in shapes for rect in routing)
+            if kind == "register" and (register is None or distance < register):
+                register = distance
         x, y, _ = level.components[name][1]
         rows.append((name, x / level.units, y / level.units, level.source(net) if net else "no net",
-                     best[0] / level.units, best[1], best[2], wire / level.units))
-    return level, free, len(targets), rows
+                     best[0] / level.units, best[1], best[2], None if register is None else register / level.units))
+    return level, phases, pins, left, timing, rows
 
 
 def table(header, rows, aligns):
@@ -398,60 +537,138 @@ def table(header, rows, aligns):
     return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
+def corners(values):
+    found = []
+    for value in values:
+        corner, _, path = value.partition("=")
+        if not corner or not path:
+            raise Error(f"--arrival {value} is not CORNER=FILE")
+        if corner in [known for known, _ in found]:
+            raise Error(f"--arrival gives the {corner} corner twice")
+        found.append((corner, path))
+    return found
+
+
 def main():
-    parser = argparse.ArgumentParser(description="reach from each spare flop's clock pin to the free clock")
+    parser = argparse.ArgumentParser(description="reach from each spare flop's clock pin to the free-clock pins")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--arrival", nargs="+", required=True, metavar="CORNER=FILE",
+                        help="clock arrivals of scripts/clock_arrival.tcl, one file a corner")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--reach", type=float, default=100.0)
     parser.add_argument("--label", help="name of the level in the report, the design's name by default")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--require", action="store_true", help="fail if a spare flop lies beyond the reach")
+    parser.add_argument("--free-list", help="write the spare flops that a layout keeps on the free clock: those "
+                        "already there and those farther than the reach less --free-margin")
+    parser.add_argument("--free-margin", type=float, default=10.0)
     args = parser.parse_args()
 
     try:
-        level, free, pins, rows = measure(args.def_file, args.lef, args.clock)
+        arrivals = corners(args.arrival)
+        level, phases, pins, left, timing, rows = measure(args.def_file, args.lef, args.clock, arrivals)
     except Error as error:
         print(f"spare_reach: FAIL: {error}", file=sys.stderr)
         return 1
 
+    def plain(text):
+        return text.replace("\\", "")
+
+    # chosen pins and their offsets from the registers' median
+    chosen = {}
+    for row in rows:
+        chosen.setdefault(row[5], [row[6], 0])[1] += 1
+    offsets = {corner: [mean(arrival[plain(pin)]) - median for pin in chosen]
+               for corner, (arrival, (_, median, _, _)) in timing.items()}
+
     label = args.label or level.design
     farthest = max(rows, key=lambda row: row[4])
     beyond = [row for row in rows if row[4] > args.reach]
-    summary = (f"{label}: {len(rows)} spare flops, farthest {farthest[0]} at {farthest[4]:.2f} um, "
-               f"{len(beyond)} beyond {args.reach:g} um")
+    spread = "; ".join(f"{corner} {min(values):+.3f} to {max(values):+.3f} ns" for corner, values in offsets.items())
+    summary = (f"{label}: {len(rows)} spare flops, {len(rows) - len(beyond)} in reach, farthest {farthest[0]} at "
+               f"{farthest[4]:.2f} um, {len(beyond)} beyond {args.reach:g} um; chosen pins against the registers' "
+               f"median: {spread}")
 
-    columns = ("Spare flop", "x (um)", "y (um)", "Clocked by", "Reach (um)", "Nearest free clock pin", "Its net",
-               "Wire (um)")
-    aligns = ("<", ">", ">", "<", ">", "<", "<", ">")
+    columns = ("Spare flop", "x (um)", "y (um)", "Clocked by", "Reach (um)", "Nearest free-clock pin", "Its net")
+    aligns = ("<", ">", ">", "<", ">", "<", "<")
 
     def cells(row):
-        name, x, y, source, distance, target, net, wire = (value.replace("\\", "") if isinstance(value, str) else value
-                                                           for value in row)
-        return [f"``{name}``", f"{x:.2f}", f"{y:.2f}", f"``{source}``", f"{distance:.2f}", f"``{target}``", f"``{net}``",
-                f"{wire:.2f}"]
+        name, x, y, source, distance, target, net = (plain(value) if isinstance(value, str) else value
+                                                     for value in row[:7])
+        return [f"``{name}``", f"{x:.2f}", f"{y:.2f}", f"``{source}``", f"{distance:.2f}", f"``{target}``",
+                f"``{net}``"]
 
+    files = " and ".join(f"``{path}`` ({corner})" for corner, path in arrivals)
     title = f"Spare flop reach in {label}"
-    out = [title, "=" * len(title), "",
-           f"Read from ``{args.def_file}``. The free clock is the net of the ``{args.clock}`` port and every net",
-           "that it reaches through buffers, inverters and delay cells alone, ahead of every clock gate. A",
-           "flop's reach is the Manhattan distance from the nearest shape of its CLK pin to the nearest shape",
-           "of any pin on the free clock, and its place is the lower left corner of the cell. The wire",
-           "column gives the distance to the nearest wire or via of the free clock's routing instead, taken",
-           "along its centre lines.", ""]
-    out += table(("Figure", "Value"), [
+    out = [title, "=" * len(title), ""]
+    for paragraph in (
+            f"Read from ``{args.def_file}``, with the clock arrivals of {files}. The free clock is the net of the "
+            f"``{args.clock}`` port and every net that it reaches through buffers, inverters and delay cells alone, "
+            "ahead of every clock gate, and each net's phase is counted through the inverters. A free-clock pin is "
+            f"the {CLOCK_PIN} pin of one of the level's own registers or clock gates on a free clock net. Pins of "
+            "other spare flops never count, nor do pins on the port's net, on a net into a macro or partition, on a "
+            "net that leads through repeaters to such pins alone, or on a net of the opposite phase. A spare flop "
+            "whose own clock pin already lies on a counted net is in reach at 0 um.",
+            "A flop's reach is the Manhattan distance from the nearest shape of its CLK pin to the nearest shape of "
+            "a free-clock pin, and its place is the lower left corner of the cell. An arrival is the mean of the "
+            "early and late arrival of the clock's rising edge, with propagated clocks on the extracted parasitics, "
+            "and an offset is taken from the median arrival over the level's own registers."):
+        out += textwrap.wrap(paragraph, 105) + [""]
+    kinds = [kind for _, _, _, kind in pins]
+    figures = [
         ("Spare flops", str(len(rows))),
-        ("Free clock nets", f"{len(free)}, with {pins} pins"),
-        ("Farthest spare flop", f"``{farthest[0]}``, {farthest[4]:.2f} um"),
+        ("In reach", str(len(rows) - len(beyond))),
+        ("In reach of a register's pin", str(sum(1 for row in rows if row[7] is not None and row[7] <= args.reach))),
         (f"Beyond {args.reach:g} um", str(len(beyond))),
-    ], ("<", "<"))
+        ("Farthest spare flop", f"``{plain(farthest[0])}``, {farthest[4]:.2f} um"),
+        ("Free clock nets", f"{len(phases)}, {len(left)} of them left out"),
+        ("Free-clock pins", f"{kinds.count('register')} of registers and {kinds.count('gate')} of clock gates"),
+        ("Spare flops on the free clock", str(kinds.count("spare"))),
+    ]
+    for corner, (_, (least, median, most, count)) in timing.items():
+        figures.append((f"Registers at {corner} (ns)", f"{least:.3f} to {most:.3f}, median {median:.3f}, {count} pins"))
+    for corner, values in offsets.items():
+        figures.append((f"Chosen pins' offset at {corner} (ns)", f"{min(values):+.3f} to {max(values):+.3f}"))
+    out += table(("Figure", "Value"), figures, ("<", "<"))
+
     heading = f"Beyond the reach of {args.reach:g} um"
     out += ["", heading, "-" * len(heading), ""]
     out += table(columns, [cells(row) for row in beyond], aligns) if beyond else ["None."]
+
+    out += ["", "Chosen free-clock pins", "----------------------", ""]
+    header = ["Pin", "Net", "Spare flops"]
+    for corner in timing:
+        header += [f"{corner.capitalize()} (ns)", "Offset (ns)"]
+    lines = []
+    for pin, (net, count) in sorted(chosen.items(), key=lambda item: plain(item[0])):
+        line = [f"``{plain(pin)}``", f"``{plain(net)}``", str(count)]
+        for arrival, (_, median, _, _) in timing.values():
+            time = mean(arrival[plain(pin)])
+            line += [f"{time:.3f}", f"{time - median:+.3f}"]
+        lines.append(line)
+    out += table(header, lines, ["<", "<"] + [">"] * (len(header) - 2))
+
+    out += ["", "Free clock nets left out", "------------------------", ""]
+    out += table(("Net", "Reason"), [(f"``{plain(net)}``", plain(reason)) for net, reason in left], ("<", "<")) \
+        if left else ["None."]
+
     out += ["", "Every spare flop", "----------------", ""]
     out += table(columns, [cells(row) for row in rows], aligns)
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(out) + "\n")
     print(summary)
+
+    if args.free_list:
+        kept = sorted(plain(row[0]) for row in rows if row[3] == "free clock" or row[4] > args.reach - args.free_margin)
+        Path(args.free_list).write_text(
+            f"# generated by scripts/spare_reach.py --free-list from {args.def_file}: the spare flops on the free\n"
+            f"# clock there and those farther than {args.reach - args.free_margin:g} um from a free-clock pin\n"
+            + "".join(f"{name}\n" for name in kept))
+        print(f"{label}: {len(kept)} spare flops for the free clock in {args.free_list}")
+    if args.require and beyond:
+        print(f"spare_reach: FAIL: {len(beyond)} spare flops of {label} beyond {args.reach:g} um", file=sys.stderr)
+        return 1
     return 0
 
 
