@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import importlib.util
 import math
 import os
 import re
@@ -55,8 +56,22 @@ SPARE_SHARE = (2.0, 3.0)
 # The half diagonal of a tile is 0.71 pitch. A cluster sits at the middle of
 # its tile's open area rather than of the tile, so 0.75 leaves a few microns.
 SPARE_REACH = 0.75
+# D's own grid of columns and band and end rows binds every logic cell to
+# 80 um of a cluster rather than to a share of one pitch
+SPARE_GRID_REACH = 80.0
 SPARE_GRID = 5.0
+SPARE_FLOP_ROLES = ("flop", "flop2", "flop3")
+# A cluster's site is not in the DEF. Taken back from its first cell at
+# global placement, it is known to half a row, so a cluster this close to
+# SPARE_FLOP_REACH may hold either shape.
+SPARE_SITE_SLACK = 2.5
 NOT_LOGIC = {"SPACER", "WELLTAP", "ANTENNACELL"}
+
+# the top's floorplan generator, its settings and sign-off's feed points
+TOP_PLANS = {
+    "released": ("flow/loach_tmu/floorplan.py", "flow/loach_tmu/floorplan.mk", "signoff/loach_tmu.power.toml"),
+    "d": ("flow/loach_tmu_d/floorplan.py", "flow/loach_tmu_d/floorplan.mk", "signoff/loach_tmu_d.power.toml"),
+}
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
@@ -326,13 +341,24 @@ def check_pipe_settings(report, settings):
     report.row("partition", "scan chain length setting", str(length), f"1 to {CHAIN_MAX}", 0 < length <= CHAIN_MAX)
 
 
-def check_top_settings(report, settings, pipe_settings):
+def plan_module(script):
+    if script == TOP_PLANS["released"][0]:
+        return floorplan
+    spec = importlib.util.spec_from_file_location("floorplan_" + Path(script).parent.name, ROOT / script)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def check_top_settings(report, settings, pipe_settings, plan_files=TOP_PLANS["released"]):
     width, height, _ = area_of(settings["DIE_AREA"])
     ratio = width / height
     report.note("top", "die", f"{width:.2f} x {height:.2f}")
     report.row("top", "die ratio", f"{ratio:.4f}", f"{DIE_RATIO} within 1%", abs(ratio / DIE_RATIO - 1) <= DIE_RATIO_TOLERANCE)
-    plan = floorplan.derive(*area_of(pipe_settings["DIE_AREA"])[:2])
-    outputs = {"flow/loach_tmu/floorplan.mk": floorplan.settings(plan), "signoff/loach_tmu.power.toml": floorplan.feed_points(plan)}
+    script, settings_file, power_file = plan_files
+    module = plan_module(script)
+    plan = module.derive(*area_of(pipe_settings["DIE_AREA"])[:2])
+    outputs = {settings_file: module.settings(plan), power_file: module.feed_points(plan)}
     current = all((ROOT / name).exists() and (ROOT / name).read_text() == text for name, text in outputs.items())
     report.row("top", "die and feeds from partition", "current" if current else "stale", "floorplan.py outputs", current)
     report.row("top", "channel, as derived", f"{plan['channel']:.2f} um", f"<= {CHANNEL_MAX}", plan["channel"] <= CHANNEL_MAX)
@@ -452,7 +478,7 @@ def check_pipe_rows(report, layout, settings, masters):
     check_chains(report, "partition", layout, masters, 0, CHAINS_D)
 
 
-def check_top_layout(report, layout, settings, masters):
+def check_top_layout(report, layout, settings, masters, power_file=TOP_PLANS["released"][2]):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     report.row("top", "placed die ratio", f"{width / height:.4f}", f"{DIE_RATIO} within 1%", abs(width / height / DIE_RATIO - 1) <= DIE_RATIO_TOLERANCE)
@@ -501,7 +527,7 @@ def check_top_layout(report, layout, settings, masters):
     check_chains(report, "top", layout, masters, int(settings.get("SCAN_FIRST_CHAIN", "0")), int(settings.get("SCAN_CHAINS", "8")))
 
     # sign-off's feed points
-    power = tomllib.loads((ROOT / "signoff/loach_tmu.power.toml").read_text()).get("power", {}).get("sources", {})
+    power = tomllib.loads((ROOT / power_file).read_text()).get("power", {}).get("sources", {})
     for net, points in sorted(power.items()):
         on = [point for point in points if any(
             owner == net and layer == point[0] and box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3]
@@ -512,13 +538,34 @@ def check_top_layout(report, layout, settings, masters):
 
 
 def spare_settings(settings, pitch=None):
+    columns = settings.get("SPARE_COLUMNS", "").strip()
     pitch = settings.get("SPARE_PITCH") or pitch
-    if not pitch:
+    if not pitch and not columns:
         return None
-    return {"pitch": float(pitch), "clearance": float(settings.get("SPARE_CLEARANCE", "5")),
-            "open": float(settings.get("SPARE_MIN_OPEN", "0.2")), "clock": settings.get("SPARE_CLOCK", "clk"),
-            "gates": settings.get("SPARE_CLOCK_GATES", "").split(),
-            "edge_tiles": settings.get("SPARE_EDGE_TILES", "0").strip() == "1"}
+    spares = {"pitch": None if columns else float(pitch), "grid": None, "clearance": float(settings.get("SPARE_CLEARANCE", "5")),
+              "open": float(settings.get("SPARE_MIN_OPEN", "0.2")), "clock": settings.get("SPARE_CLOCK", "clk"),
+              "gates": settings.get("SPARE_CLOCK_GATES", "").split(),
+              "edge_tiles": settings.get("SPARE_EDGE_TILES", "0").strip() == "1"}
+
+    # the flow takes SPARE_COLUMNS before SPARE_PITCH
+    if columns:
+        counts = []
+        for name in ("SPARE_COLUMNS", "SPARE_BAND_ROWS", "SPARE_END_ROWS"):
+            value = settings.get(name, "").strip()
+            if not value.isdigit() or int(value) < 1:
+                raise SystemExit(f"check_floorplan: {name} is '{value}', not a count of tiles, with SPARE_COLUMNS set")
+            counts.append(int(value))
+        spares["grid"] = tuple(counts)
+
+    flops = settings.get("SPARE_FLOPS", "").strip() or "1"
+    if flops not in ("1", "2", "3"):
+        raise SystemExit(f"check_floorplan: SPARE_FLOPS is '{flops}', not 1 to 3")
+    spares["flops"] = int(flops)
+    reach = settings.get("SPARE_FLOP_REACH", "").strip()
+    spares["flop_reach"] = float(reach) if reach else None
+    free = settings.get("SPARE_FREE_FLOPS", "").strip()
+    spares["free_flops"] = Path(free.replace("$(PROJECT_DIR)", str(ROOT))) if free else None
+    return spares
 
 
 def overlaps(first, second):
@@ -532,13 +579,10 @@ def keepouts(layout, masters, spares):
     return [rect for _, rect in layout["blockages"]] + blocks
 
 
-def open_tiles(layout, closed, core, spares):
-    """Tiles of the pitch with enough open rows for a cluster, sampled on a grid as the flow samples them."""
+def open_test(layout, closed, spares):
+    """Whether a point in DEF units lies in a row and clear of the widened keep-outs, as the flow tests it."""
     unit = layout["unit"]
-    grid = round(SPARE_GRID * unit)
-    pitch = round(spares["pitch"] * unit)
     margin = round(spares["clearance"] * unit)
-    core = [round(value * unit) for value in core]
     closed = [tuple(round(value * unit) for value in rect) for rect in closed]
     closed = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in closed]
     height = round(SITE[1] * unit)
@@ -551,6 +595,16 @@ def open_tiles(layout, closed, core, spares):
         if y < bottom or any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in closed):
             return False
         return any(x0 <= x <= x1 for x0, x1 in spans.get((y - bottom) // height, []))
+    return is_open
+
+
+def open_tiles(layout, closed, core, spares):
+    """Tiles of the pitch with enough open rows for a cluster, sampled on a grid as the flow samples them."""
+    unit = layout["unit"]
+    grid = round(SPARE_GRID * unit)
+    pitch = round(spares["pitch"] * unit)
+    core = [round(value * unit) for value in core]
+    is_open = open_test(layout, closed, spares)
 
     tiles = set()
     needed = spares["open"] * (pitch // grid) ** 2
@@ -565,6 +619,120 @@ def open_tiles(layout, closed, core, spares):
             if found and found >= wanted:
                 tiles.add(f"c{column:02d}r{row:02d}")
     return tiles
+
+
+def tcl_round(value):
+    """round() of the flow's Tcl, which takes halves away from zero where Python's takes them to even."""
+    fraction, whole = math.modf(value)
+    return int(whole) + (fraction >= 0.5) - (fraction <= -0.5)
+
+
+def even_edges(low, high, count):
+    return [low + tcl_round(float(high - low) * index / count) for index in range(count + 1)]
+
+
+def grid_tiles(layout, closed, core, spares):
+    """Derivative D's tiles: equal columns across the core, equal rows across the band between the bank rows' halos
+    and across each end beyond it. The open tiles and the edges in DEF units, or None and why the grid fails."""
+    unit = layout["unit"]
+    grid = round(SPARE_GRID * unit)
+    core = [round(value * unit) for value in core]
+    boxes = [tuple(round(value * unit) for value in rect) for rect in closed]
+
+    # band between the closed boxes below and above the core's middle, not widened
+    middle = (core[1] + core[3]) // 2
+    low, high = core[1], core[3]
+    for _, y0, _, y1 in boxes:
+        if y1 <= middle:
+            low = max(low, y1)
+        elif y0 >= middle:
+            high = min(high, y0)
+    if low == core[1] or high == core[3]:
+        return None, None, "no bank row below and above the middle of the core"
+
+    columns, band_rows, end_rows = spares["grid"]
+    column_edges = even_edges(core[0], core[2], columns)
+    row_edges = even_edges(core[1], low, end_rows)[:-1] + even_edges(low, high, band_rows) + even_edges(high, core[3], end_rows)[1:]
+
+    is_open = open_test(layout, closed, spares)
+    tiles = set()
+    for column, (x0, x1) in enumerate(zip(column_edges, column_edges[1:])):
+        for row, (y0, y1) in enumerate(zip(row_edges, row_edges[1:])):
+            xs = range(x0 + grid // 2, x1, grid)
+            ys = range(y0 + grid // 2, y1, grid)
+            found = sum(is_open(x, y) for x in xs for y in ys)
+            if found and found >= spares["open"] * (len(xs) * len(ys)):
+                tiles.add(f"c{column:02d}r{row:02d}")
+    return tiles, (column_edges, row_edges), None
+
+
+def tile_report(def_path):
+    """The flow's spare_tiles.rpt of the run that wrote the DEF, if there is one."""
+    found = sorted(Path(def_path).resolve().parent.glob("reports/*/*/*/spare_tiles.rpt"))
+    return found[0] if len(found) == 1 else None
+
+
+def read_tile_report(path, unit):
+    edges = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and words[0] in ("columns", "rows"):
+            edges[words[0]] = [round(float(value) * unit) for value in words[1:]]
+    return edges.get("columns"), edges.get("rows")
+
+
+def read_lef_pin_boxes(*paths):
+    """Bounding box of each pin's port shapes, in microns from the macro's lower left corner."""
+    macros = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for found in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            origin = re.search(r"ORIGIN\s+(\S+)\s+(\S+)", found[2])
+            dx, dy = (float(origin[1]), float(origin[2])) if origin else (0.0, 0.0)
+            pins = macros.setdefault(found[1], {})
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s", found[2], re.M | re.S):
+                rects = [tuple(map(float, rect)) for rect in re.findall(r"RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin[2])]
+                if rects:
+                    pins[pin[1]] = (min(rect[0] for rect in rects) + dx, min(rect[1] for rect in rects) + dy,
+                                    max(rect[2] for rect in rects) + dx, max(rect[3] for rect in rects) + dy)
+    return macros
+
+
+def pin_centre(component, masters, pin_boxes, pin):
+    """Middle of a placed cell's pin, or of the cell where its LEF gives the pin no shape."""
+    master, _, x, y, orient = component
+    width, height, _ = masters[master]
+    local = pin_boxes.get(master, {}).get(pin)
+    if local is None:
+        box = bbox(component, masters)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    turned, whole = transform(local, orient), transform((0, 0, width, height), orient)
+    return x + (turned[0] + turned[2]) / 2 - whole[0], y + (turned[1] + turned[3]) / 2 - whole[1]
+
+
+def free_clock_pins(layout, masters, lef_pins, net_of, clock):
+    """Clock pins of the level's own registers on the clock port's net, through buffers and inverters of the clock's
+    own phase, as the flow finds them before the tree. Clock gates are left out, as the flow leaves them out."""
+    components, nets = layout["components"], layout["nets"]
+    pins, seen = [], set()
+    queue = [(net_of.get(("PIN", clock)), False)]
+    while queue:
+        net, inverted = queue.pop(0)
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in nets.get(net, []):
+            part = components.get(inst)
+            if part is None or inst.startswith("spare_") or masters.get(part[0], (0, 0, []))[2][:1] == ["BLOCK"] \
+                    or lef_pins.get(part[0], {}).get(pin) == "OUTPUT":
+                continue
+            kind = re.match(r"sg13g2_(buf|inv)_", part[0])
+            if kind:
+                queue += [(net_of.get((inst, output)), inverted ^ (kind[1] == "inv"))
+                          for output, direction in lef_pins.get(part[0], {}).items() if direction == "OUTPUT"]
+            elif not inverted and pin == "CLK" and re.match(r"sg13g2_s?dfrbp", part[0]):
+                pins.append((inst, pin))
+    return pins
 
 
 def trace_driver(layout, lef_pins, net_of, net, port):
@@ -589,7 +757,16 @@ def trace_driver(layout, lef_pins, net_of, net, port):
     return None, None, f"no path back to {port}"
 
 
-def check_spares(report, level, layout, settings, masters, lef_pins, spares, chains):
+def read_free_flops(path):
+    names = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            names.append(line)
+    return names
+
+
+def check_spares(report, level, layout, settings, masters, lef_pins, spares, chains, def_path=None):
     components, nets = layout["components"], layout["nets"]
     net_of = {pin: net for net, pins in nets.items() for pin in pins}
     pitch = spares["pitch"]
@@ -601,24 +778,55 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
         if found:
             clusters.setdefault(found[1], {})[found[2]] = name
     closed = keepouts(layout, masters, spares)
-    tiles = open_tiles(layout, closed, core_of(settings["CORE_AREA"]), spares)
+    core = core_of(settings["CORE_AREA"])
+    edges, why = None, None
+    if spares["grid"]:
+        tiles, edges, why = grid_tiles(layout, closed, core, spares)
+        tiles = tiles or set()
+        columns, band_rows, end_rows = spares["grid"]
+        grid = f"{columns} columns, {end_rows} + {band_rows} + {end_rows} rows"
+    else:
+        tiles = open_tiles(layout, closed, core, spares)
+        grid = f"{pitch:g} um"
     stray = sorted(set(clusters) ^ tiles)
-    report.row(level, "spare clusters", f"{len(clusters)} in {len(tiles)} tiles", f"one an open tile of {pitch:g} um"
-               + (f", not {', '.join(stray[:3])}" if stray else ""), bool(tiles) and not stray)
+    report.row(level, "spare clusters", f"{len(clusters)} in {len(tiles)} tiles", f"one an open tile of {grid}"
+               + (f", not {why}" if why else "") + (f", not {', '.join(stray[:3])}" if stray else ""), bool(tiles) and not stray)
+
+    # the flow's own record of its tile edges
+    written = tile_report(def_path) if def_path else None
+    if written and edges:
+        unit = layout["unit"]
+        same = read_tile_report(written, unit) == tuple(edges)
+        report.row(level, "spare tile edges", "as the flow's" if same else "differ", f"{written.name} of the run", same)
+    elif edges:
+        report.note(level, "spare tile edges", "no spare_tiles.rpt")
     if not clusters:
         return
+
+    # cluster contents: every role once, with SPARE_FLOPS flops, or none
+    # beyond SPARE_FLOP_REACH
+    whole = {}
+    for role, master in SPARE_ROLES.items():
+        whole.update({name: master for name in (SPARE_FLOP_ROLES[:spares["flops"]] if role == "flop" else (role,))})
+    gates_only = {role: master for role, master in SPARE_ROLES.items() if role != "flop"}
     faults = {}
     for tag, cells in sorted(clusters.items()):
-        for role, master in SPARE_ROLES.items():
+        wanted = gates_only if spares["flop_reach"] is not None and not set(cells) & set(SPARE_FLOP_ROLES) else whole
+        for role, master in wanted.items():
             if role not in cells:
                 faults.setdefault(tag, f"{tag} has no {role}")
             elif components[cells[role]][0] != master:
                 faults.setdefault(tag, f"{cells[role]} is {components[cells[role]][0]}")
         for role in cells:
-            if role not in SPARE_ROLES:
+            if role not in wanted:
                 faults.setdefault(tag, f"{tag} has a {role}")
+    shapes = f"{len(whole)} cells by role and master"
+    if spares["flop_reach"] is not None:
+        shapes += f", or {len(gates_only)} without flops"
     report.row(level, "spare cluster contents", f"{len(clusters) - len(faults)} of {len(clusters)} whole",
-               f"{len(SPARE_ROLES)} cells by role and master" + (f", not {next(iter(faults.values()))}" if faults else ""), not faults)
+               shapes + (f", not {next(iter(faults.values()))}" if faults else ""), not faults)
+    if spares["flop_reach"] is not None:
+        check_flop_reach(report, level, layout, masters, lef_pins, net_of, spares, clusters)
 
     # share of the cells, fill left out
     spare_cells = {name for cells in clusters.values() for name in cells.values()}
@@ -636,11 +844,7 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
     # A cell whose middle lies in a keep-out is reported, not bound: at global
     # placement it is not yet legal, and at the top the channels lie in the
     # partitions' halos, where the flow places no cluster.
-    centres = []
-    for cells_of in clusters.values():
-        boxes = [bbox(components[name], masters) for name in cells_of.values() if components[name][2] is not None]
-        if boxes:
-            centres.append((sum(box[0] + box[2] for box in boxes) / 2 / len(boxes), sum(box[1] + box[3] for box in boxes) / 2 / len(boxes)))
+    centres = cluster_centres(components, masters, clusters).values()
     farthest = {True: (None, 0.0, 0), False: (None, 0.0, 0)}
     for name, part in components.items():
         kind = masters.get(part[0], (0, 0, []))[2]
@@ -652,9 +856,12 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
         kept_out = any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in closed)
         cell, distance, count = farthest[kept_out]
         farthest[kept_out] = (name, nearest, count + 1) if nearest > distance else (cell, distance, count + 1)
-    bound = SPARE_REACH * pitch
+    if spares["grid"]:
+        bound, rule = SPARE_GRID_REACH, "the grid's reach"
+    else:
+        bound, rule = SPARE_REACH * pitch, f"{SPARE_REACH:g} pitch"
     cell, distance, count = farthest[False]
-    report.row(level, "logic cell farthest from a cluster", f"{distance:.1f} um", f"<= {bound:.1f}, {SPARE_REACH:g} pitch"
+    report.row(level, "logic cell farthest from a cluster", f"{distance:.1f} um", f"<= {bound:.1f}, {rule}"
                + (f", not {cell}" if distance > bound else ""), count > 0 and distance <= bound)
     cell, distance, count = farthest[True]
     if count:
@@ -672,11 +879,12 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
         low = net_of.get((cells_of.get("tielo"), "L_LO"))
         high = net_of.get((cells_of.get("tiehi"), "L_HI"))
         for role, name in cells_of.items():
+            flop = role in SPARE_FLOP_ROLES
             for pin, direction in lef_pins.get(components[name][0], {}).items():
-                if direction != "INPUT" or (role == "flop" and pin in SPARE_FLOP_WIRED):
+                if direction != "INPUT" or (flop and pin in SPARE_FLOP_WIRED):
                     continue
                 inputs += 1
-                wanted = high if (role, pin) == ("flop", "RESET_B") else low
+                wanted = high if flop and pin == "RESET_B" else low
                 actual = net_of.get((name, pin))
                 if actual is None:
                     faults.append(f"{name} {pin} floats")
@@ -686,17 +894,30 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
                inputs > 0 and not faults)
 
     # flops on chains, clocked by the clock port and enabled by scan_en
-    flops = sorted(cells_of["flop"] for cells_of in clusters.values() if "flop" in cells_of)
+    flops = sorted(name for cells_of in clusters.values() for role, name in cells_of.items() if role in SPARE_FLOP_ROLES)
+    if spares["flops"] > 1 or spares["flop_reach"] is not None:
+        held = sum(1 for cells_of in clusters.values() if set(cells_of) & set(SPARE_FLOP_ROLES))
+        report.note(level, "spare flops, clusters with flops", f"{len(flops)}, {held} of {len(clusters)}")
     off = [name for name in flops if name not in chains]
     report.row(level, "spare flops on scan chains", f"{len(flops) - len(off)} of {len(flops)}", "all" + (f", not {off[0]}" if off else ""),
                bool(flops) and not off)
     clock = spares["clock"]
     tree = any(re.match(r"sg13g2_(buf|inv)_", components.get(inst, ("",))[0]) and pin == "A"
                for inst, pin in nets.get(net_of.get(("PIN", clock)), []))
-    faults = []
+
+    # the flops of SPARE_FREE_FLOPS stay on the free clock, the others
+    # behind a gate of SPARE_CLOCK_GATES where the level names gates
+    faults, strangers, free = [], [], set()
+    if spares["free_flops"] is not None:
+        if spares["free_flops"].is_file():
+            listed = read_free_flops(spares["free_flops"])
+            free = set(listed) & set(flops)
+            strangers = [f"{name} of SPARE_FREE_FLOPS is no spare flop" for name in listed if name not in flops]
+        else:
+            strangers = [f"SPARE_FREE_FLOPS {spares['free_flops']} is missing"]
     for name in flops:
         net = net_of.get((name, "CLK"))
-        if spares["gates"]:
+        if spares["gates"] and name not in free:
             # behind one of the listed gates, whose own clock comes from the port
             gate = next((inst for inst, pin in nets.get(net, []) if pin == "GCLK"), None)
             if gate is None or not any(fnmatch.fnmatchcase(gate.replace("\\", ""), pattern) for pattern in spares["gates"]):
@@ -709,10 +930,14 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
         elif inversions % 2 or (buffers == 0) == tree:
             faults.append(f"{name}: {buffers} buffers, {inversions} inverters from {clock}")
     wanted = f"sinks of the {clock} tree" if tree else f"on the {clock} net"
-    if spares["gates"]:
+    if spares["gates"] and spares["free_flops"] is not None:
+        wanted = f"behind a gate of SPARE_CLOCK_GATES, those of SPARE_FREE_FLOPS {wanted}"
+    elif spares["gates"]:
         wanted = f"behind a gate of SPARE_CLOCK_GATES, {wanted}"
-    report.row(level, "spare flop clocks", f"{len(flops) - len(faults)} of {len(flops)}", wanted + (f", not {faults[0]}" if faults else ""),
-               bool(flops) and not faults)
+    report.row(level, "spare flop clocks", f"{len(flops) - len(faults)} of {len(flops)}",
+               wanted + (f", not {(strangers + faults)[0]}" if strangers or faults else ""), bool(flops) and not faults and not strangers)
+    if spares["free_flops"] is not None:
+        report.note(level, "spare flops of SPARE_FREE_FLOPS", f"{len(free)} of {len(flops)}")
     faults = []
     for name in flops:
         buffers, inversions, why = trace_driver(layout, lef_pins, net_of, net_of.get((name, "SCE")), "scan_en")
@@ -720,6 +945,66 @@ def check_spares(report, level, layout, settings, masters, lef_pins, spares, cha
             faults.append(f"{name}: {why or 'inverted'}")
     report.row(level, "spare flop scan enables", f"{len(flops) - len(faults)} of {len(flops)}",
                "from scan_en" + (f", not {faults[0]}" if faults else ""), bool(flops) and not faults)
+
+
+def cluster_centres(components, masters, clusters):
+    """The middle of each cluster's placed cells."""
+    centres = {}
+    for tag, cells_of in clusters.items():
+        boxes = [bbox(components[name], masters) for name in cells_of.values() if components[name][2] is not None]
+        if boxes:
+            centres[tag] = (sum(box[0] + box[2] for box in boxes) / 2 / len(boxes), sum(box[1] + box[3] for box in boxes) / 2 / len(boxes))
+    return centres
+
+
+def cluster_site(layout, masters, cells_of):
+    """The site that the flow placed a cluster around, from its first cells: the flow starts both of its rows half
+    the cluster's summed widths and gaps west of the site, on a whole site, the first a row below the site's row.
+    None where the cells have moved since, as legalization moves them."""
+    unit = layout["unit"]
+    components = layout["components"]
+    site, row = round(SITE[0] * unit), round(SITE[1] * unit)
+    places = {}
+    for role in ("inv", "nand2", "nor2"):
+        part = components.get(cells_of.get(role))
+        if part is None or part[2] is None:
+            return None
+        places[role] = (round(part[2] * unit), round(part[3] * unit))
+    x, y = places["inv"]
+    width = round(masters[components[cells_of["inv"]][0]][0] * unit)
+    if places["nand2"] != (x, y + row) or places["nor2"] != ((x + width + site) // site * site, y):
+        return None
+    half = sum(round(masters[components[name][0]][0] * unit) + site for name in cells_of.values()) // 4
+    return (x + half + site / 2) / unit, (y + 1.5 * row) / unit
+
+
+def check_flop_reach(report, level, layout, masters, lef_pins, net_of, spares, clusters):
+    """Flops in a cluster within SPARE_FLOP_REACH of a clock pin of the level's own registers on the free clock, and
+    none in a cluster beyond it, Manhattan from the cluster's site as the flow measures it."""
+    components = layout["components"]
+    reach, clock = spares["flop_reach"], spares["clock"]
+    pins = free_clock_pins(layout, masters, lef_pins, net_of, clock)
+    pin_boxes = read_lef_pin_boxes(KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef")
+    places = [pin_centre(components[inst], masters, pin_boxes, pin) for inst, pin in pins if components[inst][2] is not None]
+    faults, near, close = [], 0, 0
+    for tag, cells_of in sorted(clusters.items()):
+        site = cluster_site(layout, masters, cells_of)
+        if site is None:
+            faults.append(f"{tag} moved since the spare step, so judge its site at global placement")
+            continue
+        distance = min((abs(site[0] - px) + abs(site[1] - py) for px, py in places), default=math.inf)
+        held = bool(set(cells_of) & set(SPARE_FLOP_ROLES))
+        near += distance <= reach
+        if abs(distance - reach) <= SPARE_SITE_SLACK:
+            close += 1
+        elif held != (distance <= reach):
+            faults.append(f"{tag} {'with' if held else 'without'} flops at {distance:.1f} um")
+    report.row(level, "spare flops by reach of the clock pins", f"{len(clusters) - len(faults)} of {len(clusters)}",
+               f"flops within {reach:g} um of a {clock} register pin, Manhattan, none beyond"
+               + (", no such pin" if not places else "") + (f", not {faults[0]}" if faults else ""), bool(places) and not faults)
+    report.note(level, "free clock pins, clusters within reach", f"{len(places)}, {near}")
+    if close:
+        report.note(level, f"clusters within {SPARE_SITE_SLACK:g} um of the reach", f"{close}, either shape")
 
 
 def port_buffer_settings(settings):
@@ -804,7 +1089,8 @@ def main():
     parser.add_argument("--spare-pitch", type=float, help="check spare clusters of this pitch in um at a level whose config sets none")
     parser.add_argument("--bank-rows", action="store_true",
                         help="derivative D's partition: 512 x 32 banks in two rows, five scan chains, and utilization held on "
-                             "the DEF given (the routed one binds); the top is checked only with --top-def")
+                             "the DEF given (the routed one binds); D's top is checked only with --top-def, on its own "
+                             "floorplan settings and feed points")
     parser.add_argument("--routed", action="store_true",
                         help="the DEF given is routed: the spare rows, which the clock tree and hold buffers break, are left "
                              "to the placed level")
@@ -817,8 +1103,9 @@ def main():
     if args.bank_rows:
         chains = pipe_settings.get("SCAN_CHAINS", "unset")
         report.row("partition", "scan chains setting", chains, str(CHAINS_D), chains == str(CHAINS_D))
+    plan_files = TOP_PLANS["d" if args.bank_rows else "released"]
     if not args.bank_rows or args.top_def:
-        check_top_settings(report, top_settings, pipe_settings)
+        check_top_settings(report, top_settings, pipe_settings, plan_files)
 
     lefs = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef", KIT / f"sg13g2_sram/lef/{SRAM_D if args.bank_rows else SRAM}.lef"]
     pipe_spares = spare_settings(pipe_settings, args.spare_pitch)
@@ -835,7 +1122,7 @@ def main():
             report.note("partition", "spares", "judged on the placed level")
         elif pipe_spares:
             chains = trace_chains(layout, masters, 0, CHAINS_D if args.bank_rows else int(pipe_settings.get("SCAN_CHAINS", "4")))[2]
-            check_spares(report, "partition", layout, pipe_settings, masters, lef_pins, pipe_spares, chains)
+            check_spares(report, "partition", layout, pipe_settings, masters, lef_pins, pipe_spares, chains, args.pipe_def)
             check_spare_utilization(report, layout, pipe_settings, masters)
     else:
         report.note("partition", "layout", "no DEF given")
@@ -843,11 +1130,11 @@ def main():
         if not Path(args.pipe_lef).exists():
             raise SystemExit(f"check_floorplan: {args.pipe_lef} is missing")
         layout, masters = read_def(args.top_def), read_lef_sizes(*lefs, args.pipe_lef)
-        check_top_layout(report, layout, top_settings, masters)
+        check_top_layout(report, layout, top_settings, masters, plan_files[2])
         if top_spares:
             first = int(top_settings.get("SCAN_FIRST_CHAIN", "0"))
             chains = trace_chains(layout, masters, first, int(top_settings.get("SCAN_CHAINS", "8")))[2]
-            check_spares(report, "top", layout, top_settings, masters, lef_pins, top_spares, chains)
+            check_spares(report, "top", layout, top_settings, masters, lef_pins, top_spares, chains, args.top_def)
         if top_buffers:
             check_port_buffers(report, layout, masters, lef_pins, top_buffers)
     else:

@@ -19,6 +19,10 @@ ROLES = {
     "tielo": ("sg13g2_tielo", ["L_LO"]),
     "tiehi": ("sg13g2_tiehi", ["L_HI"]),
 }
+# Derivative D's top gives a cluster up to three flops, flop to flop3, where
+# a register lies within reach of it, and none where none does.
+EXTRA_FLOPS = {"flop2": ROLES["flop"], "flop3": ROLES["flop"]}
+FLOP_ROLES = ("flop", *EXTRA_FLOPS)
 TIE_NETS = {"tielo": "lo", "tiehi": "hi"}
 SPARE = re.compile(r"spare_(c\d+r\d+)_(\w+)$")
 PLACEMENT = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
@@ -122,11 +126,15 @@ def spare_list(path):
         if not name.startswith("spare_"):
             continue
         found = SPARE.match(name)
-        if not found or found.group(2) not in ROLES:
+        if not found or found.group(2) not in {**ROLES, **EXTRA_FLOPS}:
             raise Error(f"line {first}: {name} is not spare_<tag>_<role> with a known role")
         tag, role = found.groups()
-        if master != ROLES[role][0]:
-            raise Error(f"line {first}: {name} is a {master}, not {ROLES[role][0]}")
+        wanted = {**ROLES, **EXTRA_FLOPS}[role][0]
+        # repair may resize a spare flop that drives the next flop's scan input
+        if role in FLOP_ROLES and re.fullmatch(re.sub(r"_\d+$", "", wanted) + r"_\d+", master):
+            wanted = master
+        if master != wanted:
+            raise Error(f"line {first}: {name} is a {master}, not {wanted}")
         placement = PLACEMENT.search(text)
         if not placement:
             raise Error(f"line {first}: {name} is not placed")
@@ -134,10 +142,18 @@ def spare_list(path):
     if not spares:
         raise Error(f"{path} holds no spare_<tag>_<role> cell")
 
+    # Every cluster holds each role once. Where any cluster holds extra flops,
+    # every cluster holds as many, or no flop at all.
     clusters = Counter(spare[0] for spare in spares.values())
+    roles_of = {}
+    for tag, role, *_ in spares.values():
+        roles_of.setdefault(tag, set()).add(role)
+    flops = 1 + max((FLOP_ROLES.index(spare[1]) for spare in spares.values() if spare[1] in EXTRA_FLOPS), default=0)
+    whole = set(ROLES) | set(FLOP_ROLES[:flops])
+    gates_only = set(ROLES) - {"flop"}
     for tag, count in sorted(clusters.items()):
-        if count != len(ROLES):
-            missing = sorted(role for role in ROLES if f"spare_{tag}_{role}" not in spares)
+        if roles_of[tag] != whole and (flops == 1 or roles_of[tag] != gates_only):
+            missing = sorted(role for role in whole if f"spare_{tag}_{role}" not in spares)
             raise Error(f"cluster {tag} has {count} cells, missing {', '.join(missing) or 'none'}")
 
     # A gate is used once an output drives a net. The flop's Q is always in
@@ -145,8 +161,8 @@ def spare_list(path):
     # and a tie when its net reaches anything but its own cluster's spares.
     used, unused = [], []
     for name, (tag, role, master, x, y, orient) in sorted(spares.items()):
-        outputs = [pins[(name, pin)] for pin in ROLES[role][1] if (name, pin) in pins]
-        if role == "flop":
+        outputs = [pins[(name, pin)] for pin in {**ROLES, **EXTRA_FLOPS}[role][1] if (name, pin) in pins]
+        if role in FLOP_ROLES:
             net = pins.get((name, "D"))
             why = None if net == f"spare_{tag}_lo" else f"D on {net or 'no net'}"
         elif role in TIE_NETS:

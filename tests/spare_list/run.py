@@ -35,6 +35,17 @@ def good_def():
         f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
 
 
+def d_edits(extra_flops=()):
+    """D's top: cluster c00r00 with flop2 and flop3 on its low tie, and c01r00 of gates and ties alone, or with the
+    extra flops given."""
+    cells = [("c00r00", "flop2"), ("c00r00", "flop3")]
+    cells += [("c01r00", role) for role in ROLES if role != "flop"] + [("c01r00", role) for role in extra_flops]
+    lines = [f"    - spare_{tag}_{role} {ROLES.get(role, ROLES['flop'])[0]} + PLACED ( {4800 + 480 * index} 11340 ) N ;"
+             for index, (tag, role) in enumerate(cells)]
+    return [("COMPONENTS 14 ;", f"COMPONENTS {14 + len(cells)} ;"), ("END COMPONENTS", "\n".join(lines) + "\nEND COMPONENTS"),
+            ("( spare_c00r00_tielo L_LO )", "( spare_c00r00_flop2 D ) ( spare_c00r00_flop3 D ) ( spare_c00r00_tielo L_LO )")]
+
+
 # name: edits of the good DEF as (old, new), and the text expected in the
 # output; a name in PASSES must pass
 CASES = {
@@ -56,8 +67,18 @@ CASES = {
     "other_master": ([("spare_c00r00_buf sg13g2_buf_4", "spare_c00r00_buf sg13g2_buf_8")], "not sg13g2_buf_4"),
     "unplaced": ([("spare_c00r00_nor2 sg13g2_nor2_1 + PLACED ( 5760 3780 ) FN", "spare_c00r00_nor2 sg13g2_nor2_1")],
                  "spare_c00r00_nor2 is not placed"),
+    "no_flop": ([("    - spare_c00r00_flop sg13g2_sdfrbpq_1 + PLACED ( 9120 3780 ) FN ;\n", ""),
+                 ("COMPONENTS 14 ;", "COMPONENTS 13 ;")], "cluster c00r00 has 11 cells, missing flop"),
+    "d_top": (d_edits(), "2 clusters, 25 spare cells, 25 unused, 0 used"),
+    "d_used_flop3": (d_edits() + [("( spare_c00r00_flop3 D ) ", ""), ("( u_reg D )", "( u_reg D ) ( spare_c00r00_flop3 D )")],
+                     "24 unused, 1 used (flop3 1)"),
+    "d_two_flops": (d_edits(("flop", "flop2")), "cluster c01r00 has 13 cells, missing flop3"),
+    "d_flop3_master": (d_edits() + [("spare_c00r00_flop3 sg13g2_sdfrbpq_1", "spare_c00r00_flop3 sg13g2_dfrbpq_1")],
+                       "spare_c00r00_flop3 is a sg13g2_dfrbpq_1, not sg13g2_sdfrbpq_1"),
+    "d_flop3_resized": (d_edits() + [("spare_c00r00_flop3 sg13g2_sdfrbpq_1", "spare_c00r00_flop3 sg13g2_sdfrbpq_2")],
+                        "25 unused, 0 used"),
 }
-PASSES = {"own", "used_gate", "used_flop", "used_tie"}
+PASSES = {"own", "used_gate", "used_flop", "used_tie", "d_top", "d_used_flop3", "d_flop3_resized"}
 
 
 def edited(name, edits):
