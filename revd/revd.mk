@@ -42,7 +42,7 @@ piped_SDC = constraints/tmu_pipe.func.sdc
 piped_BOXES =
 piped_VIEWS =
 piped_GDS_INPUTS = flow/common/pin_shapes.py
-piped_FLOW_EXTRA = $(pipec_FLOW)
+piped_FLOW_EXTRA = $(pipec_FLOW) flow/revd/spares.tcl flow/revd/spare_clocks.tcl flow/tmu_pipe_d/spare_free_flops.txt
 piped_CTS_EXTRA = $(pipe_CTS_INPUTS) $(addprefix flow/tmu_pipe_d/sram_clock/,detach.tcl attach.tcl post_cts.tcl)
 piped_GRT_EXTRA = $(pipe_GRT_INPUTS)
 piped_ROUTE_EXTRA = $(pipe_ROUTE_INPUTS)
@@ -68,13 +68,17 @@ outline-piped: $(piped_DIR)/synth/tmu_pipe.v
 # starting one.
 .PHONY: sram-timing-piped sram-timing-piped-routed
 
+# On the routed level every read path keeps READ_MARGIN at the slow corner,
+# with no cell between a bank's A_DOUT pin and its capture flop.
+READ_MARGIN = 0.4
+
 # $(1) stage, $(2) report, $(3) slow and $(4) fast parasitics or nothing
 sram_timing_run = rm -f $(2) && \
   $(call layout_run,ODB_FILE=$(piped_RESULTS)/$(1).odb SDC_FILE=$(piped_RESULTS)/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-    SRAM_MASTER=$(SRAM_D) CORNER=slow LIBS="$(STD_SLOW_LIB) $(SRAM_D_SLOW_LIB)" $(if $(3),SPEF=$(3)) TIMING_REPORT=$(2), \
+    SRAM_MASTER=$(SRAM_D) CORNER=slow LIBS="$(STD_SLOW_LIB) $(SRAM_D_SLOW_LIB)" $(if $(3),SPEF=$(3) READ_MARGIN=$(READ_MARGIN)) TIMING_REPORT=$(2), \
     flow/tmu_pipe_d/sram_clock/report.tcl) > $(2:.rpt=.log) 2>&1 && \
   $(call layout_run,ODB_FILE=$(piped_RESULTS)/$(1).odb SDC_FILE=$(piped_RESULTS)/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-    SRAM_MASTER=$(SRAM_D) CORNER=fast LIBS="$(STD_FAST_LIB) $(SRAM_D_FAST_LIB)" $(if $(4),SPEF=$(4)) TIMING_REPORT=$(2), \
+    SRAM_MASTER=$(SRAM_D) CORNER=fast LIBS="$(STD_FAST_LIB) $(SRAM_D_FAST_LIB)" $(if $(4),SPEF=$(4) READ_MARGIN=$(READ_MARGIN)) TIMING_REPORT=$(2), \
     flow/tmu_pipe_d/sram_clock/report.tcl) >> $(2:.rpt=.log) 2>&1 || { tail -20 $(2:.rpt=.log); exit 1; }
 
 sram-timing-piped: $(piped_DIR)/sram_timing_cts.rpt
@@ -91,7 +95,7 @@ sram-timing-piped-routed: flow/tmu_pipe_d/sram_clock/report.tcl
 
 # the floorplan check with D's bank rows, on the placed level and, once it
 # exists, on the routed one, whose utilization binds; and its bad inputs
-.PHONY: floorplan-check-piped floorplan-check-piped-routed floorplan-check-piped-test
+.PHONY: floorplan-check-piped floorplan-check-piped-routed floorplan-check-piped-test floorplan-check-topd
 
 floorplan-check-piped: $(piped_DIR)/gpl.def floorplan-check-piped-test
 	python3 scripts/listed_misses.py --misses revd/floorplan_misses.txt -- \
@@ -101,9 +105,21 @@ floorplan-check-piped-routed:
 	@test -e $(piped_DIR)/final.def || { echo "$@: FAIL missing $(piped_DIR)/final.def"; exit 1; }
 	python3 scripts/check_floorplan.py --bank-rows --routed --pipe-config $(piped_CONFIG) --pipe-def $(piped_DIR)/final.def
 
+# The spare bad inputs are copies of both levels at global placement, so
+# they need the top's as well as the partition's.
 floorplan-check-piped-test:
 	python3 tests/floorplan/bank_rows.py
 	python3 tests/listed_misses/run.py
+	python3 tests/floorplan/d_spares.py --pipe-def $(piped_DIR)/gpl.def --top-def $(topd_DIR)/gpl.def \
+	  --pipe-lef $(filter %.lef,$(topd_VIEWS))
+
+# D's top at global placement, where the spare step chose the clusters that
+# take flops. Legalization moves the cells that the choice was measured from.
+floorplan-check-topd: floorplan-check-piped-test
+	@for file in $(topd_DIR)/gpl.def $(filter %.lef,$(topd_VIEWS)); do \
+	  test -e $$file || { echo "$@: FAIL missing $$file"; exit 1; }; done
+	python3 scripts/check_floorplan.py --bank-rows --pipe-config $(piped_CONFIG) --top-config $(topd_CONFIG) \
+	  --pipe-lef $(filter %.lef,$(topd_VIEWS)) --top-def $(topd_DIR)/gpl.def
 
 # D's top: revision C's top on a die derived from D's partition abstract
 topd_NAME = loach_tmu
@@ -112,16 +128,19 @@ topd_FLOWDIR = flow/loach_tmu_d
 topd_DESIGN = designs/loach_tmu_d.json
 topd_SDC = constraints/loach_tmu.func.sdc
 topd_BOXES = tmu_pipe
-topd_VIEWS = $(BUILD)/tmu_pipe_d/tmu_pipe.lef $(BUILD)/tmu_pipe_d/tmu_pipe_slow.lib \
-  $(BUILD)/tmu_pipe_d/tmu_pipe_fast.lib $(BUILD)/tmu_pipe_d/tmu_pipe_typ.lib
-topd_GDS_INPUTS = flow/common/pin_shapes.py $(BUILD)/tmu_pipe_d/final.gds
+topd_VIEWS = $(piped_DIR)/tmu_pipe.lef $(piped_DIR)/tmu_pipe_slow.lib \
+  $(piped_DIR)/tmu_pipe_fast.lib $(piped_DIR)/tmu_pipe_typ.lib
+topd_GDS_INPUTS = flow/common/pin_shapes.py $(piped_DIR)/final.gds
 topd_FLOW_EXTRA = $(addprefix flow/loach_tmu/,partitions.tcl pins.tcl tapcell.tcl pdn.tcl post_floorplan.tcl) \
-  flow/loach_tmu_b0/port_buffers.tcl flow/loach_tmu_c/post_global_place.tcl flow/common/spares.tcl flow/common/spare_clocks.tcl
+  flow/loach_tmu_b0/port_buffers.tcl flow/revd/spares.tcl flow/revd/spare_clocks.tcl flow/common/scan_stitch.tcl
 topd_CTS_EXTRA =
 topd_GRT_EXTRA = flow/loach_tmu/pre_global_route.tcl
 topd_ROUTE_EXTRA =
 
 $(eval $(call level_rules,topd))
+
+# the top's layout takes the partition's views from the partition's folder
+$(topd_DIR)/%: export PIPE_VIEWS = $(abspath $(piped_DIR))
 
 topd_LIBS := $(STD_SLOW_LIB) $(SRAM_D_SLOW_LIB) $(filter %_slow.lib,$(topd_VIEWS))
 topd_LEFS := $(TECH_LEF_KIT) $(STD_LEF) $(SRAM_D_LEF) $(filter %.lef,$(topd_VIEWS))
@@ -156,9 +175,9 @@ $(topd_VIEWS) &: $(piped_DIR)/$(piped_VIEW_STAGE).def \
 .PHONY: floorplan-files-d
 
 floorplan-files-d:
-	python3 flow/loach_tmu_d/floorplan.py --lef $(BUILD)/tmu_pipe_d/tmu_pipe.lef
+	python3 flow/loach_tmu_d/floorplan.py --lef $(piped_DIR)/tmu_pipe.lef
 
-$(topd_DIR)/outline.checked: $(BUILD)/tmu_pipe_d/tmu_pipe.lef flow/loach_tmu_d/floorplan.py \
+$(topd_DIR)/outline.checked: $(piped_DIR)/tmu_pipe.lef flow/loach_tmu_d/floorplan.py \
   flow/loach_tmu_d/floorplan.mk signoff/loach_tmu_d.power.toml
 	python3 flow/loach_tmu_d/floorplan.py --check --lef $<
 	@mkdir -p $(@D)
@@ -192,6 +211,7 @@ revd-budget: scripts/sram_budget.py
 	  --power doc/power/tmu_pipe.rst doc/power/loach_tmu.rst --out doc/revd
 -include revd/stage_timing.mk
 -include revd/ci.mk
+-include revd/errors.mk
 
 # C's and D's power side by side from their sign-off runs, for the
 # specification; the tables are generated files and committed
@@ -237,3 +257,22 @@ revd-picture: flow/common/gds_picture.py
 	mkdir -p doc/images
 	klayout -b -r flow/common/gds_picture.py -rd input=$(topd_DIR)/final.gds \
 	  -rd output=doc/images/loach_tmu_d.png -rd width=1000
+
+# Derivative D in make signoff: both levels laid out afresh, one sign-off run
+# a configuration, the own checks on its assembly, and D's own checks of the
+# routed levels (floorplan, read path margin, spare reach) and of its function
+# (pixels against C, bank reads, errors case).
+.PHONY: signoff-revd
+REVD_CONFIGS = tmu_pipe_d loach_tmu_d
+
+signoff-revd:
+	rm -f $(SIGNOFF_FAILED).revd
+	$(MAKE) revc-copy revd-copy layout-piped || touch $(SIGNOFF_FAILED).revd
+	$(MAKE) abstract-piped layout-topd || touch $(SIGNOFF_FAILED).revd
+	for config in $(REVD_CONFIGS); do \
+	  $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED).revd; \
+	done
+	$(MAKE) -k own-checks ASSEMBLY=d || touch $(SIGNOFF_FAILED).revd
+	$(MAKE) -k floorplan-check-piped-routed sram-timing-piped-routed spare-reach-d spare-free-list || touch $(SIGNOFF_FAILED).revd
+	$(MAKE) -k revd-pixels revd-reads revd-errors || touch $(SIGNOFF_FAILED).revd
+	@if [ -f $(SIGNOFF_FAILED).revd ]; then echo "signoff: a level or check of derivative D failed"; exit 1; fi

@@ -3,7 +3,9 @@ include = ["signoff/loach_tmu_d.limits.toml", "signoff/loach_tmu_d.power.toml"]
 design = "designs/loach_tmu_d.json"
 
 [vars]
+level = "build/loach_tmu_d"
 pipe = "build/tmu_pipe_d"
+pipe_signoff = "build/signoff/tmu_pipe_d/report.json"
 
 [[mode]]
 name = "func"
@@ -48,9 +50,9 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [files]
-synth = "build/loach_tmu_d/synth/loach_tmu.v"
-def = "build/loach_tmu_d/final.def"
-gds = "build/loach_tmu_d/final.gds"
+synth = "$level/synth/loach_tmu.v"
+def = "$level/final.def"
+gds = "$level/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -59,7 +61,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "tmu_pipe"
 lef = "$pipe/tmu_pipe.lef"
 gds = "$pipe/final.gds"
-report = "build/signoff/tmu_pipe_d/report.json"
+report = "$pipe_signoff"
 lib = { slow = "$pipe/tmu_pipe_slow.lib", typical = "$pipe/tmu_pipe_typ.lib", fast = "$pipe/tmu_pipe_fast.lib" }
 
 # The top has over 10,000 cells, where a release also leaves out the kit's

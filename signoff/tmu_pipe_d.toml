@@ -2,6 +2,9 @@
 include = "signoff/tmu_pipe_d.limits.toml"
 design = "designs/tmu_pipe_d.json"
 
+[vars]
+level = "build/tmu_pipe_d"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tmu_pipe.func.sdc"]
@@ -19,9 +22,9 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 [files]
-synth = "build/tmu_pipe_d/synth/tmu_pipe.v"
-def = "build/tmu_pipe_d/final.def"
-gds = "build/tmu_pipe_d/final.gds"
+synth = "$level/synth/tmu_pipe.v"
+def = "$level/final.def"
+gds = "$level/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -12,7 +12,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/loach_tmu.func.sdc
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/loach_tmu_d/synth/loach_tmu.v
 
 # partition views
-PIPE_VIEWS = $(BUILD_DIR)/tmu_pipe_d
+PIPE_VIEWS ?= $(BUILD_DIR)/tmu_pipe_d
 export ADDITIONAL_LEFS += $(PIPE_VIEWS)/tmu_pipe.lef
 export ADDITIONAL_GDS += $(PIPE_VIEWS)/final.gds
 export SLOW_LIB_FILES += $(PIPE_VIEWS)/tmu_pipe_slow.lib
@@ -48,9 +48,15 @@ export SCAN_FIRST_CHAIN = 20
 export SCAN_MAX_LENGTH = 600
 export SCAN_NOT_LAST = *u_reset_sync*first_q*
 
-# spares and their clocks as in C, then the chains
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/loach_tmu_c/post_global_place.tcl
+# Spares and their clocks as in C, then the chains. Only a cluster within
+# SPARE_FLOP_REACH of a clock pin of the top's own registers takes flops,
+# three of them, since the partitions' clock inputs and the port count as no
+# such pin. The 100 um reach less the cluster's half width of about 25 um
+# gives 75 um (Loach-TMU specification, section Closure of D).
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/loach_tmu_d/post_global_place.tcl
 export SPARE_PITCH = 105
+export SPARE_FLOPS = 3
+export SPARE_FLOP_REACH = 75
 export SPARE_CLEARANCE = 5
 export SPARE_MIN_OPEN = 0.2
 export SPARE_CLOCK = clk

@@ -22,5 +22,16 @@ export SCAN_CHAINS = 5
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/tmu_pipe_d/fastroute.tcl
 
+# Spares on D's own grid: eight columns across the core, five rows across
+# the band between the bank rows and two across each end of the strip beside
+# the banks (Loach-TMU specification, section Closure of D). The flops listed
+# in SPARE_FREE_FLOPS stay on the free clock.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/tmu_pipe_d/post_global_place.tcl
+export SPARE_COLUMNS = 8
+export SPARE_BAND_ROWS = 5
+export SPARE_END_ROWS = 2
+export SPARE_PITCH =
+export SPARE_FREE_FLOPS = $(PROJECT_DIR)/flow/tmu_pipe_d/spare_free_flops.txt
+
 # clock tree with the banks' own clock
 include $(PROJECT_DIR)/flow/tmu_pipe_d/cts.mk

@@ -4,7 +4,7 @@
 # banks, which it would otherwise balance with the registers.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/tmu_pipe_d/sram_clock/detach.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/tmu_pipe_d/sram_clock/post_cts.tcl
-export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_LEAD = 0.6
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_INVERTER = sg13g2_inv_8
 export SRAM_CLOCK_TRIM = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1

@@ -88,3 +88,20 @@ foreach entry $ordered {
   set y2 [expr { min([$box yMax] + $above, [$core yMax]) }]
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
+
+# The read data runs from each A_DOUT pin to its capture flop on wire alone,
+# because the read takes all but about 0.4 ns of the period. Repair buffered
+# one such net in an earlier layout, which cost bank 3 0.12 ns.
+set read_nets 0
+foreach entry $ordered {
+  lassign $entry number inst
+  foreach iterm [$inst getITerms] {
+    if { [string match "A_DOUT*" [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+      [$iterm getNet] setDoNotTouch 1
+      incr read_nets
+    }
+  }
+}
+if { $read_nets != 128 } {
+  utl::error FLW 906 "expected 128 read data nets on the banks, found $read_nets"
+}

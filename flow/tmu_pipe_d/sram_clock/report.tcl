@@ -66,9 +66,10 @@ if { [llength $banks] != 4 } {
 
 set report [open $::env(TIMING_REPORT) a]
 puts $report "$::env(CORNER) corner, [file tail $::env(ODB_FILE)], $wires"
-puts $report [format "%-36s %6s %6s %7s %7s %7s %7s %7s %7s %7s %7s %6s" bank A_CLK lead \
-  read_s read_h addr_s addr_h data_s data_h ctrl_s ctrl_h slew]
+puts $report [format "%-36s %6s %6s %7s %7s %7s %7s %7s %7s %7s %7s %6s %6s" bank A_CLK lead \
+  read_s read_h addr_s addr_h data_s data_h ctrl_s ctrl_h slew cells]
 set failed 0
+set short {}
 foreach name [lsort $banks] {
   # the address register and the capture flops
   set registers [get_fanin -to [get_pins $name/A_ADDR*] -flat -startpoints_only]
@@ -92,13 +93,36 @@ foreach name [lsort $banks] {
     lappend row [worst max -to [get_pins $pins]] [worst min -to [get_pins $pins]]
   }
   lappend row [expr { 1000 * [get_property $clock_pin slew_max_rise] }]
-  puts $report [format "%-36s %6.3f %6.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %6.0f" {*}$row]
+
+  # loads on the read data nets other than a capture flop's D pin
+  set cells 0
+  foreach pin [get_pins $name/A_DOUT*] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set master [get_property [get_cells -of_objects $load] ref_name]
+      if { [get_property $load lib_pin_name] != "D" || ![string match "sg13g2_sdf*" $master] } {
+        incr cells
+      }
+    }
+  }
+  lappend row $cells
+  puts $report [format "%-36s %6.3f %6.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %6.0f %6d" {*}$row]
+  if { $cells > 0 || ($::env(CORNER) == "slow" && [info exists ::env(READ_MARGIN)] && [lindex $row 3] < $::env(READ_MARGIN)) } {
+    lappend short $name
+  }
   foreach slack [lrange $row 3 end-1] {
     if { $slack < 0 } {
       incr failed
     }
   }
 }
-puts $report [format "level: setup %.3f ns, hold %.3f ns; %d bank paths with negative slack\n" \
+puts $report [format "level: setup %.3f ns, hold %.3f ns; %d bank paths with negative slack" \
   [worst max] [worst min] $failed]
+if { [info exists ::env(READ_MARGIN)] && $::env(CORNER) == "slow" } {
+  puts $report [format "read paths under %.3f ns or through a cell: %s\n" $::env(READ_MARGIN) [expr { $short == {} ? "none" : $short }]]
+} else {
+  puts $report ""
+}
 close $report
+if { [info exists ::env(READ_MARGIN)] && ($failed > 0 || $short != {}) } {
+  utl::error FLW 994 "sram timing: $failed bank paths with negative slack, read paths short at $short"
+}
