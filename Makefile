@@ -20,14 +20,15 @@ help:
 	@echo "  check-LEVEL equiv-LEVEL timing-LEVEL picture-LEVEL"
 	@echo "  cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL gds-LEVEL spef-LEVEL layout-LEVEL"
 	@echo "partition only: outline-pipe abstract-pipe abstract-pipe150 abstract-pipeb0 abstract-pipec"
-	@echo "signoff: the released designs, the 150 MHz grade and revisions B and C to GDS, sign-off of each level and the own checks"
-	@echo "  signoff-released, signoff-grade, signoff-revb, signoff-revc: one of the four parts"
+	@echo "signoff: the released designs, the 150 MHz grade, revisions B and C and derivative D to GDS, sign-off of each level and the own checks"
+	@echo "  signoff-released, signoff-grade, signoff-revb, signoff-revc, signoff-revd: one of the five parts"
 	@echo "revision C: revc-copy, revc-traces (port traces against B1), revc-rc3 (error bit with a zero u fraction)"
-	@echo "derivative D: revd-copy, revd-tb, revd-cases, revd-own, revd-pixels, revd-reads, revd-hazards, spare-reach,"
-	@echo "  revd-power-tables, revd-reach-tables, revd-budget, revd-picture; levels piped and topd"
+	@echo "derivative D: revd-copy, revd-tb, revd-cases, revd-own, revd-pixels, revd-reads, revd-hazards, revd-errors, spare-reach, spare-free-list,"
+	@echo "  sram-timing-piped-routed, floorplan-check-piped, floorplan-check-topd, revd-power-tables, revd-reach-tables, revd-budget, revd-picture; levels piped and topd"
 	@echo "each level of the 150 MHz grade and of revisions B0 and C: the targets above with LEVEL = pipe150, top150, pipeb0, topb0, pipec or topc"
 	@echo "revision B1 on B0's routed databases: revb-synth revb-pipe revb-top mask-list"
-	@echo "handoff: the hand-off files of the released designs, the grade and revisions B and C; make -j6 drc-extra: the six tops and the six partitions against the extra rules"
+	@echo "handoff: the hand-off files of the released designs, the grade, revisions B and C and derivative D (handoff-d)"
+	@echo "make -j7 drc-extra: the seven tops and the seven partitions against the extra rules, D's as drc-extra-d and drc-extra-pipe-tmu_pipe_d"
 	@echo "ci: what continuous integration runs; model: the protocol models"
 	@echo "bench, bench-sim: the testbench in Verilator and in the simulator"
 
@@ -338,7 +339,7 @@ partition-picture: $(pipe_DIR)/final.png
 # runs and the own checks on its assembly. Every part runs even after a
 # failure, and any failure fails the target. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
-.PHONY: signoff signoff-released signoff-grade signoff-revb signoff-revc
+.PHONY: signoff signoff-released signoff-grade signoff-revb signoff-revc signoff-revd
 
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 SIGNOFF_CONFIGS = tmu_pipe loach_tmu tmu_pipe_eco loach_tmu_eco
@@ -352,6 +353,7 @@ signoff:
 	$(MAKE) signoff-grade || touch $(SIGNOFF_FAILED)
 	$(MAKE) signoff-revb || touch $(SIGNOFF_FAILED)
 	$(MAKE) signoff-revc || touch $(SIGNOFF_FAILED)
+	$(MAKE) signoff-revd || touch $(SIGNOFF_FAILED)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: a level or a check failed"; exit 1; fi
 
 signoff-released:
@@ -416,17 +418,17 @@ signoff-revc:
 # The tops' layouts against the kit's extra rules as well, which a release
 # of over 10,000 cells leaves out, after make signoff has signed off the
 # partitions. Each run takes over half an hour, so they run side by side.
-# drc-extra-pipes does the same for the five partitions: sign-off's DRC of
+# drc-extra-pipes does the same for the partitions: sign-off's DRC of
 # each partition's own configuration without --release, which runs the extra
 # rules (about 11 minutes each on 2 threads).
-.PHONY: drc-extra drc-extra-tops drc-extra-pipes drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1 drc-extra-c
+.PHONY: drc-extra drc-extra-tops drc-extra-pipes drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1 drc-extra-c drc-extra-d
 
 DRC_EXTRA = $(BUILD)/signoff/drc_extra
-DRC_EXTRA_PIPES = tmu_pipe tmu_pipe_eco tmu_pipe_150 tmu_pipe_b0 tmu_pipe_b1 tmu_pipe_c
+DRC_EXTRA_PIPES = tmu_pipe tmu_pipe_eco tmu_pipe_150 tmu_pipe_b0 tmu_pipe_b1 tmu_pipe_c tmu_pipe_d
 
 drc-extra: drc-extra-tops drc-extra-pipes
 
-drc-extra-tops: drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1 drc-extra-c
+drc-extra-tops: drc-extra-frozen drc-extra-eco drc-extra-grade drc-extra-b0 drc-extra-b1 drc-extra-c drc-extra-d
 
 drc-extra-pipes: $(addprefix drc-extra-pipe-,$(DRC_EXTRA_PIPES))
 
@@ -456,6 +458,12 @@ drc-extra-b1:
 drc-extra-c:
 	$(SIGNOFF) signoff/loach_tmu_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_c \
 	  -D top=$(BUILD)/loach_tmu_c -D pipe=$(BUILD)/tmu_pipe_c -D pipe_report=$(BUILD)/signoff/tmu_pipe_c/report.json
+
+# D's banks, die and feed points are its own, so its top has a configuration
+# of its own rather than variables on the released one.
+drc-extra-d:
+	$(SIGNOFF) signoff/loach_tmu_d_drc.toml --only drc -j $(NUM_CORES) --out $(DRC_EXTRA)/loach_tmu_d \
+	  -D top=$(BUILD)/loach_tmu_d -D pipe=$(BUILD)/tmu_pipe_d -D pipe_report=$(BUILD)/signoff/tmu_pipe_d/report.json
 
 -include scripts/checks.mk
 -include scripts/handoff.mk

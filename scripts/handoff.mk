@@ -6,14 +6,23 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_BLOCKS = u_pipe0 u_pipe1 u_pipe2 u_pipe3
 
-# sign-off's names of the corners, and the kit's views at each
+# sign-off's names of the corners
 signoff_corner_slow = slow_1p08V_125C
 signoff_corner_typ = typ_1p20V_25C
 signoff_corner_fast = fast_1p32V_m40C
-kit_libs_slow = $(STD_SLOW_LIB) $(SRAM_SLOW_LIB)
-kit_libs_typ = $(STD_TYP_LIB) $(SRAM_TYP_LIB)
-kit_libs_fast = $(STD_FAST_LIB) $(SRAM_FAST_LIB)
-KIT_LEFS = $(TECH_LEF_KIT) $(STD_LEF) $(SRAM_LEF)
+
+# the kit's views with the assembly's bank macro, the released one unless
+# the assembly names its own: $(1) assembly, $(2) corner
+std_lib_slow = $(STD_SLOW_LIB)
+std_lib_typ = $(STD_TYP_LIB)
+std_lib_fast = $(STD_FAST_LIB)
+sram_corner_slow = slow_1p08V_125C
+sram_corner_typ = typ_1p20V_25C
+sram_corner_fast = fast_1p32V_m55C
+bank_macro = $(or $($(1)_SRAM),$(SRAM))
+kit_libs = $(std_lib_$(2)) $(KIT)/sg13g2_sram/lib/$(call bank_macro,$(1))_$(sram_corner_$(2)).lib
+sram_lef = $(KIT)/sg13g2_sram/lef/$(call bank_macro,$(1)).lef
+kit_lefs = $(TECH_LEF_KIT) $(STD_LEF) $(call sram_lef,$(1))
 
 # OpenROAD writes the SDCs, because in the layout tool the SDC helper takes
 # its other branch and picks another reference register than sign-off does.
@@ -108,9 +117,26 @@ c_DROPIN = eco
 c_SPARES = yes
 c_BIND_DRIVEN = yes
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1 handoff-c
+# derivative D, revision C with a 32-line cache on 512 x 32 banks, laid out
+# afresh at both levels with its own outlines, spare cells and port buffers.
+# revd/revd.mk is read after this file, so its paths are spelled out here.
+d_pipe_DIR = $(BUILD)/tmu_pipe_d
+d_top_DIR = $(BUILD)/loach_tmu_d
+d_pipe_DB ?= $(BUILD_DIR)/tmu_pipe_d/results/ihp-sg13g2/tmu_pipe/base/6_final.odb
+d_top_DB ?= $(BUILD_DIR)/loach_tmu_d/results/ihp-sg13g2/loach_tmu/base/6_final.odb
+d_pipe_SIGNOFF = $(BUILD)/signoff/tmu_pipe_d
+d_top_SIGNOFF = $(BUILD)/signoff/loach_tmu_d
+d_FLAT ?= $(BUILD)/checks/d/flat_timing.txt
+d_FLAT_SESSIONS ?= $(BUILD)/checks/d/final/flat_timing
+d_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+d_SPARES = yes
+d_BIND_DRIVEN = yes
+# D is no drop-in for the released top, whose outline and scan ports differ,
+# so it has no drop-in check and its abstract is held to its own DEF alone.
 
-handoff: handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1 handoff-c
+.PHONY: handoff handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1 handoff-c handoff-d
+
+handoff: handoff-frozen handoff-eco handoff-grade handoff-b0 handoff-b1 handoff-c handoff-d
 
 # Sign-off's outputs and the flat timing report have no rule here, since only
 # a whole sign-off run or the own check makes them, and they are taken only
@@ -198,13 +224,13 @@ endef
 # written again, and enters the hand-off only if both writes agree.
 # $(1) assembly, $(2) level, $(3) mode, $(4) corner
 define handoff_sdc
-$(1)_$(2)_$(3)_$(4)_LIBS = $(kit_libs_$(4)) $(if $(filter top,$(2)),$(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(4).lib)
+$(1)_$(2)_$(3)_$(4)_LIBS = $(call kit_libs,$(1),$(4)) $(if $(filter top,$(2)),$(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(4).lib)
 $(1)_$(2)_$(3)_$(4)_INPUTS = $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).v $(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME)_$(4).spef \
   $(if $(filter top,$(2)),$(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(4).lib $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef)
 
 $(HANDOFF_WORK)/$(1)/$($(2)_NAME).$(3).$(4).sdc: $$($(1)_$(2)_$(3)_$(4)_INPUTS) $(call constraints,$(1),$(2),$(3)) scripts/write_sdc.tcl
 	mkdir -p $$(@D)
-	SDC_LEFS="$(KIT_LEFS) $(if $(filter top,$(2)),$(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef)" SDC_LIBS="$$($(1)_$(2)_$(3)_$(4)_LIBS)" \
+	SDC_LEFS="$(call kit_lefs,$(1)) $(if $(filter top,$(2)),$(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef)" SDC_LIBS="$$($(1)_$(2)_$(3)_$(4)_LIBS)" \
 	SDC_NETLIST=$(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME).v SDC_TOP=$($(2)_NAME) \
 	SDC_SPEF=$(HANDOFF)/$(1)/$($(2)_NAME)/$($(2)_NAME)_$(4).spef SDC_MODE=$(3) SDC_IN=$(call constraints,$(1),$(2),$(3)) \
 	SDC_OUT=$$@ $(SDC_WRITER) scripts/write_sdc.tcl > $$(@:.sdc=.write.log) 2>&1
@@ -226,13 +252,13 @@ endef
 # timed in a wrapper against the level before it enters the hand-off.
 # $(1) assembly, $(2) corner
 define handoff_unit_lib
-$(1)_unit_$(2)_LIBS = $(kit_libs_$(2)) $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(2).lib
+$(1)_unit_$(2)_LIBS = $(call kit_libs,$(1),$(2)) $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(2).lib
 $(1)_unit_$(2)_INPUTS = $(addprefix $(HANDOFF)/$(1)/loach_tmu/loach_tmu,.v _$(2).spef .func.$(2).sdc) \
   $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe_$(2).lib $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef
 
 $(HANDOFF_WORK)/$(1)/unit/$(2)/loach_tmu_$(2).lib: $$($(1)_unit_$(2)_INPUTS) $(HANDOFF_WORK)/$(1)/unit/loach_tmu.lef scripts/unit_lib.tcl scripts/handoff.py
 	mkdir -p $$(@D)
-	$$(call layout_run,VIEW_LEFS="$(KIT_LEFS) $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef" VIEW_LIBS="$$($(1)_unit_$(2)_LIBS)" \
+	$$(call layout_run,VIEW_LEFS="$(call kit_lefs,$(1)) $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef" VIEW_LIBS="$$($(1)_unit_$(2)_LIBS)" \
 	  VIEW_NETLIST=$(HANDOFF)/$(1)/loach_tmu/loach_tmu.v VIEW_TOP=loach_tmu VIEW_SPEF=$(HANDOFF)/$(1)/loach_tmu/loach_tmu_$(2).spef \
 	  VIEW_SDC_IN=$(HANDOFF)/$(1)/loach_tmu/loach_tmu.func.$(2).sdc VIEW_SDC=$$(@D)/view.sdc \
 	  VIEW_LIBRARY=loach_tmu_$(2) VIEW_LIB=$$(@D)/written.lib,scripts/unit_lib.tcl) > $$(@D)/written.log 2>&1
@@ -243,7 +269,7 @@ $(HANDOFF_WORK)/$(1)/unit/$(2)/unit_timing.txt: $(HANDOFF_WORK)/$(1)/unit/$(2)/l
   $($(1)_top_SIGNOFF)/report.json scripts/unit_timing.py
 	python3 scripts/unit_timing.py --timer "$(UNIT_TIMER)" --top loach_tmu --model $$< \
 	  --model-lef $(HANDOFF_WORK)/$(1)/unit/loach_tmu.lef --tech-lef $(TECH_LEF_KIT) \
-	  --lefs $(STD_LEF) $(SRAM_LEF) $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef --driver-lib $(firstword $(kit_libs_$(2))) \
+	  --lefs $(STD_LEF) $(call sram_lef,$(1)) $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef --driver-lib $(std_lib_$(2)) \
 	  --libs $$($(1)_unit_$(2)_LIBS) --netlist $(HANDOFF)/$(1)/loach_tmu/loach_tmu.v \
 	  --spef $(HANDOFF)/$(1)/loach_tmu/loach_tmu_$(2).spef --sdc $(HANDOFF)/$(1)/loach_tmu/loach_tmu.func.$(2).sdc \
 	  --report $($(1)_top_SIGNOFF)/report.json --signoff-corner $(signoff_corner_$(2)) --mode func \
@@ -306,7 +332,7 @@ $$($(1)_UNIT_WORK)/loach_tmu.lef: $$($(1)_UNIT)/loach_tmu.odb scripts/unit_lef.t
 
 $$($(1)_UNIT_WORK)/lef.check: $$($(1)_UNIT_WORK)/loach_tmu.lef $$($(1)_UNIT)/loach_tmu.def $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef scripts/check_lef.py
 	python3 scripts/check_lef.py --lef $$< --def $$($(1)_UNIT)/loach_tmu.def --macro loach_tmu \
-	  --blocks $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef $(SRAM_LEF) --out $$@.new
+	  --blocks $(HANDOFF)/$(1)/tmu_pipe/tmu_pipe.lef $(call sram_lef,$(1)) --out $$@.new
 	mv $$@.new $$@
 
 $(if $($(1)_DROPIN),$(eval $(call handoff_dropin,$(1),$($(1)_DROPIN))))
@@ -349,3 +375,4 @@ $(eval $(call handoff_assembly,grade))
 $(eval $(call handoff_assembly,b0))
 $(eval $(call handoff_assembly,b1))
 $(eval $(call handoff_assembly,c))
+$(eval $(call handoff_assembly,d))
