@@ -32,10 +32,11 @@ export REMOVE_ABC_BUFFERS = 1
 # beside the straps (TM2.bR)
 export MAX_ROUTING_LAYER = Metal5
 
-# port buffers as in B0
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/loach_tmu_b0/port_buffers.tcl
+# port buffers as in B0, and the clock's own at its pin
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/loach_tmu_d/post_pdn.tcl
 export DONT_BUFFER_PORTS = 1
-export PORT_BUFFER_SKIP = clk
+export PORT_BUFFER_SKIP =
+export CLOCK_PORT_BUFFER = sg13g2_buf_16
 export PORT_BUFFER_INPUT = sg13g2_buf_2
 export PORT_BUFFER_OUTPUT = sg13g2_buf_4
 export PORT_BUFFER_REACH = 100
