@@ -120,8 +120,10 @@ puts "FLAT annotation"
 report_parasitic_annotation
 
 # An output left open, such as a spare gate's, has no net and so no
-# parasitics. The unannotated drivers are split into open and connected ones,
-# and only connected ones count as missing parasitics.
+# parasitics, and neither has a net that the output alone is on, such as the
+# tie-high net of a spare cluster without flops. The unannotated drivers are
+# split into open and connected ones, and only connected ones count as
+# missing parasitics.
 with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
 set open 0
 set connected {}
@@ -131,7 +133,9 @@ foreach line [split $listing "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $pin] == 1 && ([llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net]] == 1
+                                                      && [llength [get_ports -quiet -of_objects $net]] == 0))} {
     incr open
   } else {
     lappend connected $name

@@ -112,12 +112,20 @@ set_output_delay {{*}}$outside 0 [get_ports q]
 """
 
 
-def run_case(folder, name, period, expect, drop_spef=False, bare=False, ghost=False, figures="full"):
+def run_case(folder, name, period, expect, drop_spef=False, bare=False, ghost=False, figures="full",
+             unloaded=False, lost_net=False):
     case = folder / name
     case.mkdir(parents=True, exist_ok=True)
     (case / "leaf.v").write_text(BLOCK)
-    (case / "tiny.v").write_text(BARE_TOP if bare else TOP)
+    top = BARE_TOP if bare else TOP
+    if unloaded:
+        # a tie cell on a net of its own with no load, which the SPEF leaves out
+        top = top.replace(" wire back;\n", " wire back;\n wire spare_hi;\n sg13g2_tiehi spare_tie (.L_HI(spare_hi));\n")
+    (case / "tiny.v").write_text(top)
     leaf_nets = dict(LEAF_NETS)
+    if lost_net:
+        # a loaded net that the SPEF leaves out
+        del leaf_nets["mid_buffered"]
     if ghost:
         # a pin of a cell that the netlist leaves out, as an antenna diode
         leaf_nets["mid"] = ("first_q:Q", ["middle:A", "diode_1:A"])
@@ -172,6 +180,8 @@ def main():
         ("pin_not_in_netlist", 10.0, "SPEF pins are not in the netlists", {"ghost": True}),
         ("no_top_register", 10.0, "no register of the top", {"bare": True}),
         ("no_figure_by_mode", 10.0, "has no figure setup_slack_func_slow_ns", {"figures": "worst only"}),
+        ("unloaded_tie", 10.0, None, {"unloaded": True}),
+        ("loaded_net_without_parasitics", 10.0, "drivers lack parasitics", {"lost_net": True}),
     ]
     results = [run_case(folder, name, period, expect, **options) for name, period, expect, options in cases]
     print(f"flat_timing test: {sum(results)} of {len(results)} cases as expected")

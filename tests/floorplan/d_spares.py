@@ -43,9 +43,14 @@ def clusters_of(text):
 
 
 def clock_pins(text, port):
-    """Instance pins on the net of a port."""
+    """Instance pins on the net of a port, or on the core side of the port's buffer."""
     net = cases.net_with(text, "PIN", port)[1]
-    return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net)
+    pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net)
+    buffers = [inst for inst, pin in pins if inst.startswith("port_buffer_") and pin == "A"]
+    if len(pins) == 2 and buffers:
+        net = cases.net_with(text, buffers[0], "X")[1]
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net)
+    return pins
 
 
 def masters_of(text):
