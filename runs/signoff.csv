@@ -106,19 +106,19 @@ loach_tmu_d,bench_held_fragments,64
 loach_tmu_d,bench_hit_latency_cycles,17
 loach_tmu_d,bench_hit_pixels_per_cycle,2
 loach_tmu_d,bench_throttled_pixels_per_cycle,1.75
-loach_tmu_d,cell_area_um2,254510
+loach_tmu_d,cell_area_um2,245584
 loach_tmu_d,core_area_um2,5.23461e+06
 loach_tmu_d,die_area_um2,5.33634e+06
 loach_tmu_d,excepted_endpoints,1224
 loach_tmu_d,exceptions,8
-loach_tmu_d,hold_slack_ns,0.068793
+loach_tmu_d,hold_slack_ns,0.038941
 loach_tmu_d,max_delays_ns,37.299
 loach_tmu_d,period_ns,7.299
-loach_tmu_d,power_mw,44.9157
-loach_tmu_d,setup_slack_ns,0.632201
-loach_tmu_d,synth_cells,6368
-loach_tmu_d,timed_endpoints,13573
-loach_tmu_d,wire_length_um,1.75334e+06
+loach_tmu_d,power_mw,46.7684
+loach_tmu_d,setup_slack_ns,0.848707
+loach_tmu_d,synth_cells,6375
+loach_tmu_d,timed_endpoints,13345
+loach_tmu_d,wire_length_um,1.74382e+06
 loach_tmu_eco,bench_fill_next_hit_cycles,2
 loach_tmu_eco,bench_fill_to_pixel_north_cycles,12
 loach_tmu_eco,bench_fill_to_pixel_south_cycles,13
@@ -246,19 +246,19 @@ tmu_pipe_d,bench_held_fragments,64
 tmu_pipe_d,bench_hit_latency_cycles,17
 tmu_pipe_d,bench_hit_pixels_per_cycle,2
 tmu_pipe_d,bench_throttled_pixels_per_cycle,1.75
-tmu_pipe_d,cell_area_um2,306595
+tmu_pipe_d,cell_area_um2,305643
 tmu_pipe_d,core_area_um2,849836
 tmu_pipe_d,die_area_um2,865687
 tmu_pipe_d,excepted_endpoints,648
 tmu_pipe_d,exceptions,8
-tmu_pipe_d,hold_slack_ns,0.125948
+tmu_pipe_d,hold_slack_ns,0.11211
 tmu_pipe_d,max_delays_ns,14.1897
 tmu_pipe_d,period_ns,7.299
-tmu_pipe_d,power_mw,9.31754
-tmu_pipe_d,setup_slack_ns,0.167264
+tmu_pipe_d,power_mw,9.79638
+tmu_pipe_d,setup_slack_ns,0.24668
 tmu_pipe_d,synth_cells,13874
-tmu_pipe_d,timed_endpoints,10044
-tmu_pipe_d,wire_length_um,852771
+tmu_pipe_d,timed_endpoints,10035
+tmu_pipe_d,wire_length_um,860652
 tmu_pipe_eco,bench_fill_next_hit_cycles,2
 tmu_pipe_eco,bench_fill_to_pixel_north_cycles,12
 tmu_pipe_eco,bench_fill_to_pixel_south_cycles,13
