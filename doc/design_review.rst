@@ -755,6 +755,80 @@ there.
        and on both own cases, whose reads show the cache's size (own_reuse 24
        against C's 72 a pipe, own_wrap 53 against 85); the specification and
        the interface state the condition (run R26).
+   * - RD-9
+     - In the top, ``spare_c17r04_flop`` counted as 33.17 um in reach
+       through a pin on the net into a partition's ``clk`` pin. That net
+       arrives about 0.8 to 0.9 ns at the slow corner against about 1.9 ns
+       at the top's registers, so a flop moved onto it would be clocked
+       about 1 ns early. The ``clk`` port counted too. Without such pins
+       only 69 of the top's 180 spare flops were in reach.
+     - serious
+     - A free-clock pin is a clock pin of the level's own register or clock
+       gate on the free clock. The partitions' ``clk`` nets and the port
+       net never count. A top cluster takes three flops if its site lies
+       within 75 um of a top register's clock pin and none otherwise, and
+       the specification states the count.
+     - The reach measure on this definition with a bad input for each
+       excluded net kind, printing each chosen net's arrival against the
+       registers at both corners (``make spare-reach``,
+       ``spare-reach-test``); the top's spare flop count in the
+       specification.
+     - covered: each excluded kind drops a flop out of reach in the test;
+       on R26's top the measure gives 60 of 180 in reach and
+       ``spare_c17r04_flop`` at 312.25 um; D's top as closed holds 66
+       flops in 22 of its 180 clusters, all in reach, the farthest at
+       73.82 um, the chosen pins -0.740 to +0.001 ns from the registers'
+       median at the slow corner (run R27).
+   * - RD-10
+     - In the partition, ``spare_c01r02_flop`` was 68.09 um from
+       ``sram_clock_trim_2/X`` on bank 2's ``A_CLK`` net, and two more
+       flops counted pins on ``sram_clock_branch_2``. Those nets run 0.50
+       to 0.59 ns early. The measure also followed inverting leaves
+       without tracking phase.
+     - serious
+     - The macros' clock nets and nets of the opposite phase never count.
+       The partition's choice between a gate's branch and the free clock is
+       made on the routed tree with the bank clocks in place, and power is
+       measured again.
+     - The reach measure as in RD-9 with bad inputs for an early net and an
+       inverted net; D's partition power on the new rule.
+     - covered: both bad inputs drop the flop out of reach; on R26's
+       partition the measure gives 27 of 49 in reach and
+       ``spare_c01r02_flop`` at 238.74 um; D's partition as closed keeps 23
+       of its 44 spare flops on the free clock, listed in
+       ``flow/tmu_pipe_d/spare_free_flops.txt`` and written again equal
+       from the routed partition, all 44 in reach, the farthest at
+       74.55 um, at 9.796 mW (run R27).
+   * - RD-11
+     - The flow's spare step already skips tiles over the banks, so tiling
+       the standard-cell area at 105 um still gave 49 clusters and 3.23%.
+       At 107 um the top row of the 437 um band kept 21.3 um, was dropped,
+       and left 41 clusters with a logic cell 92 um away.
+     - minor
+     - D's own tiles: eight columns of 118.08 um across the core, five
+       rows of 87.39 um across the band between the bank rows and two rows
+       of 115.67 um across each end of the strip beside the banks, 44
+       clusters, with the placed and routed utilization worked out before
+       the choice.
+     - The floorplan check on D's placed and routed partition, with the
+       listed miss of the spare share removed.
+     - covered: 44 clusters, 528 of 18,175 cells at global placement
+       (2.91%) and of 18,158 routed (2.91%), the farthest logic cell
+       74.1 um from a cluster; the placed utilization of 55.9% falls under
+       the check's early floor of 56% while the routed 57.56% meets the
+       specification, and stays a listed miss (run R27).
+   * - RD-12
+     - The plan booked the SRAM input delay cells as a power lever, but the
+       early macro clock had already taken them from 264 to 149, 0.028 mW
+       a partition, and the rest hold ``A_ADDR`` at the fast corner.
+     - minor
+     - The lever is dropped. The tree's settings and downsizing carry any
+       overrun, each with its expected gain.
+     - D's power table by class after closure.
+     - covered: no lever was needed, the partition at 9.796 mW and the
+       unit at 46.768 mW under their goals of 10.0 and 48.0 mW; the
+       partition's power by class stands in the specification, section
+       Closure of D (run R27).
 
 These cases were worked through derivative D without finding a fault: the
 macro sizes and the 9-bit bank address {slot, quad}, the 26-bit tag at six

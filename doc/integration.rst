@@ -646,13 +646,15 @@ Hand-off
 --------
 
 The block is handed off as the files below, once for the frozen design,
-once for the design after the late change, once for the 150 MHz grade and
-once for each of revisions B0, B1 and C.
+once for the design after the late change, once for the 150 MHz grade,
+once for each of revisions B0, B1 and C and once for derivative D.
 ``make handoff`` writes them under ``build/handoff/``, the frozen design in
-``frozen/`` and the changed design in ``eco/``, both from run R14, and the
-grade in ``grade/`` from run R16 and revisions B0 and B1 in ``b0/`` and
-``b1/`` from runs R18, R19 and R21, through the targets ``handoff-frozen``,
-``handoff-eco``, ``handoff-grade``, ``handoff-b0`` and ``handoff-b1``. Each target builds a missing view
+``frozen/`` and the changed design in ``eco/``, both from run R14, the
+grade in ``grade/`` from run R16, revisions B0 and B1 in ``b0/`` and
+``b1/`` from runs R18, R19 and R21, revision C in ``c/`` from run R24 and
+derivative D in ``d/`` from run R27, through the targets
+``handoff-frozen``, ``handoff-eco``, ``handoff-grade``, ``handoff-b0``,
+``handoff-b1``, ``handoff-c`` and ``handoff-d``. Each target builds a missing view
 of the layout through the flow's own rules. Sign-off's netlists and
 parasitics and the flat timing report are taken as they stand, because
 only a whole sign-off run or the own checks make them, and the target fails
@@ -941,17 +943,56 @@ Derivative D
 
 Derivative D is revision C with 32 cache lines a pipe on four 512 x 32
 banks (*Loach-TMU specification*, section Derivative D: a 32-line cache on
-512 x 32 banks). It is not a drop-in: its partition is 954.24 x 907.20 um,
-its die 2829.12 x 1886.22 um, and its top carries 28 scan chains. Its
-clock, modes, outside delays, latency and throughput are C's. D's first
-pass signs off at both levels (run R26), but D is not released, and its
-hand-off, timing models and extra-rule DRC are not built yet.
+512 x 32 banks). It is not a drop-in for the released top. Its clock,
+modes, outside delays, hit latency of 17 cycles and throughput of two
+pixels a cycle are C's. ``make handoff-d`` writes its files under
+``build/handoff/d/``, the same files as for revision C (section Hand-off),
+from run R27. The hand-off's sessions read the kit's views of
+``RM_IHPSG13_1P_512x32_c2_bm_bist``, D's bank macro. The block's abstract is
+checked against D's own DEF, and no drop-in check is run. A chip that
+takes D in place of C must allow for these differences:
+
+=============================  ==========================  ==========================
+Item                           Revision C                  Derivative D
+=============================  ==========================  ==========================
+block outline                  2364.48 x 1576.26 um        2829.12 x 1886.22 um
+partition outline              827.04 x 752.22 um          954.24 x 907.20 um
+pins of the abstract           449                         457
+scan ports of the block        ``scan_in[23:0]``,          ``scan_in[27:0]``,
+                               ``scan_out[23:0]``          ``scan_out[27:0]``
+chains of a partition          4                           5, ``scan_in[4:0]`` and
+                                                           ``scan_out[4:0]``
+buffer at the ``clk`` pin      none                        one of size 16, ahead of
+                                                           the tree
+spare flops in the top         121, one a cluster          66, three in each of the
+                                                           22 clusters near the top's
+                                                           registers
+=============================  ==========================  ==========================
+
+Bit 5p + c of ``scan_in`` and ``scan_out`` carries chain c of
+``u_pipe<p>``, and bits 20 to 27 carry the top's own flops. A partition's
+chains hold 460 or 461 flops and the top's 309 to 310, 11,687 scan flops
+in all, so the longest chain loads in 461 shift cycles, 18.4 us at 25 MHz.
+The outside delays count from the mean clock arrival at the top's
+registers, 2.139 ns at the slow corner, 1.349 ns at the typical and
+0.899 ns at the fast one, and the chip's clock tree must allow for it. The
+partitions' registers are clocked 0.412 ns ahead of the top's at the slow
+corner and 0.182 ns at the fast one, as ``clock_pins.txt`` gives. D's
+timing models lie within 2.3, 4.1 and 1.8 ps of the level at the slow,
+typical and fast corners, with ramps and with the specification's driving
+cell. Both levels pass sign-off's DRC with the kit's extra rules.
 
 A line of D keeps its error bit until it is replaced. D gives C's pixels
 only where the memory answers every read of a line the same way. With a
 memory whose answer changes, D can report an error on a pixel that C,
 having fetched the line again, reports clean, and a chip that retries an
 erroneous read must invalidate the line's level by a configuration packet
-to make D fetch it again. The spare flops' clock pins of 20 of D's 49 in
-the partition and of 107 of its 180 in the top lie beyond the spare reach
-of 100 um from the free clock.
+to make D fetch it again.
+
+Every spare flop of D lies within the spare reach of 100 um of a clock pin
+of the level's own registers or clock gates on the free clock (*Loach-TMU
+specification*, section Closure of D). A metal change that uses one moves
+its clock pin onto that net. In the partition 23 of the 44 spare flops
+already sit on the free clock. Most chosen pins in the partition are clock
+gates' inputs, which arrive up to 0.7 ns ahead of the registers, so a
+change that takes one must allow for that early clock at the new flop.

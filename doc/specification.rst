@@ -1714,40 +1714,52 @@ top against which C's top is held. ``make handoff-c`` writes C's hand-off.
 Reach of the spare flops' clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A metal change that uses a spare flop behind a quiet gate must move its
-clock pin to the free clock, which runs ahead of every clock gate, within
-the spare reach of 100 um. ``scripts/spare_reach.py`` measures this on a
-routed level (``make spare-reach``). The free clock is the net of the
-``clk`` port and every net that it reaches through buffers, inverters and
-delay cells alone. A flop's reach is the Manhattan distance from the
-nearest shape of its CLK pin to the nearest shape of any pin on the free
-clock, the shortest rectilinear wire that a change could lay. Detours
-around the macros and partitions can only lengthen it. The report also
-gives the distance to the nearest wire of the free clock.
+A metal change that uses a spare flop behind a quiet gate moves its clock
+pin onto the net of a free-clock pin within the spare reach of 100 um. A
+free-clock pin is the CLK pin of one of the level's own registers or clock
+gates on the free clock, which is the net of the ``clk`` port and every net
+that it reaches through buffers, inverters and delay cells alone, ahead of
+every clock gate. The pin must carry the clock's own phase, counted through
+the inverters of the tree. Pins on the port's net never count, nor do pins
+on a net into a macro's or a partition's clock pin, on a net that leads
+through repeaters to such pins alone, or on a net of the opposite phase
+(the *Loach-TMU design review*, rows RD-9 and RD-10). Those nets run 0.5 to
+1.0 ns ahead of the registers, so a flop moved onto one would lose that
+much setup. The pins of other spare flops never count, and a spare flop
+whose own clock pin already lies on a counted net needs no change. A
+flop's reach is the Manhattan distance between the nearest shapes of the
+two pins, the shortest rectilinear wire that a change could lay.
 
-=================  ============  ================  ===========================
-Level              Spare flops   Beyond 100 um     Farthest
-=================  ============  ================  ===========================
-``tmu_pipe_c``     36            4                 199.93 um
-``loach_tmu_c``    121           60                865.45 um
-``tmu_pipe_d``     49            20                277.56 um
-``loach_tmu_d``    180           107               996.25 um
-=================  ============  ================  ===========================
+``scripts/spare_reach.py`` measures this on a routed level (``make
+spare-reach``). For each chosen pin it gives the clock arrival at the slow
+and fast corners against the median over the level's own registers, from
+static timing with propagated clocks on the flow's extracted parasitics
+(``scripts/clock_arrival.tcl``). The measure fails on a level without a
+free-clock pin and on arrival files that are missing or lack a chosen pin,
+and ``make spare-reach-test`` shows a spare flop out of reach on one bad
+input of each excluded kind. Run R26 measured on a looser definition that
+also counted those nets and the input pins of the tree's own buffers. On
+this definition run R27 gives, for C's routed levels and for D's levels as
+run R26 laid them out:
 
-The claim of row PW-7 therefore does not hold. In the partitions the flops
-beyond reach sit at the north and south ends, away from the free clock's
-few sinks. In the tops the free clock feeds only the spine's own free
-flops, the clock gates and the partitions' clock pins, so it reaches
-neither the channels nor the ends of the spine. Every flop beyond reach is
-listed in ``doc/reach/``, written by ``make revd-reach-tables``. A trial of
-D (run R26) kept each spare flop on the free clock where no free-clock
-cell lay within 90 um at placement. It brought every spare flop of D
-within reach (58.15 um in the partition, 83.22 um in the top), but the
-free clock then reached 140 of the top's 180 spare flops, and the unit
-drew 48.949 mW against its goal of 48.0 mW (0.826 mW in spare cells and
-1.56 mW more clock tree than C's). D therefore keeps C's rule, and a metal
-change on a spare flop beyond reach must also route its clock farther or
-take its clock from the gate's branch.
+=================  ============  =============  =============  ===================
+Level              Spare flops   Beyond 100 um  Farthest       Chosen pins, slow
+=================  ============  =============  =============  ===================
+``tmu_pipe_c``     36            9              318.19 um      -0.718 to +0.003 ns
+``loach_tmu_c``    121           73             865.45 um      -0.833 to -0.012 ns
+``tmu_pipe_d``     49            22             329.45 um      -0.577 to -0.012 ns
+``loach_tmu_d``    180           120            996.25 um      -0.893 to +0.020 ns
+=================  ============  =============  =============  ===================
+
+C stays as released, and its flops beyond reach are listed in
+``doc/reach/`` (``make revd-reach-tables``). Row PW-7's claim does not hold
+for C. In its partitions the flops beyond reach sit at the north and south
+ends, away from the free clock's few sinks. In its top the free clock feeds
+only the spine's own registers and gates besides the partitions' clock
+pins, so it reaches neither the channels nor the ends of the spine. The
+chosen pins are mostly clock gates' inputs, which arrive up to 0.8 ns ahead
+of the registers, so a change that takes one must still allow for that
+early clock. D's rule is given in section Closure of D.
 
 Derivative D: a 32-line cache on 512 x 32 banks
 -----------------------------------------------
@@ -2123,6 +2135,161 @@ Level              Width x height         Aspect  Utilization
 ``tmu_pipe_d``     954.24 x 907.20 um     1.052   57.74% of the core less the SRAM area, as routed
 ``loach_tmu_d``    2829.12 x 1886.22 um   1.500   spine 900.48 um, channels 49.14 um
 =================  =====================  ======  ================================================
+
+Closure of D
+~~~~~~~~~~~~
+
+Run R27 closes D for release 1.4 on the RTL of its freeze. The spares take
+D's own tiles, every spare flop of both levels is brought within reach of
+the free clock, every bank's read path keeps 0.4 ns, an own errors case
+covers every bank place of the cache, and D's views join the hand-off.
+
+=================================  ==========================  ==========================
+Item                               Run R26                     Run R27
+=================================  ==========================  ==========================
+spare clusters, partition          49 at 105 um                44 on D's tiles
+spare share, global placement      3.23%                       2.91% (528 of 18,175)
+farthest logic cell from a         \-                          74.1 um
+cluster
+utilization, placed and routed     \-, 57.74%                  55.9%, 57.56%
+partition spare flops in reach     27 of 49                    44 of 44, 23 on the free
+                                                               clock
+top spare flops in reach           60 of 180                   66 of 66, in 22 of 180
+                                                               clusters
+read path, slow corner             +0.321 to +0.477 ns         +0.494 to +0.563 ns
+power, partition and unit          9.318, 44.916 mW            9.796, 46.768 mW
+=================================  ==========================  ==========================
+
+The R26 reach figures are those of the corrected measure (section Reach of
+the spare flops' clock pins).
+
+Spare tiles of D
+................
+
+The bank rows and their halos leave a band 436.96 um tall (235.12 to
+672.08 um) across the whole core and, at each end, the strip of 86.3 um
+east of the banks that the clearance leaves open. C's square tiles of
+105 um give D 49 clusters, because five rows of tiles reach into the band
+and nine into the strip (review row RD-11). D takes its own tiles from the
+band instead (``flow/revd/spares.tcl``):
+
+* eight columns across the core, each 118.08 um wide,
+* five rows across the band, each 87.39 um tall, whose tiles are a
+  half-diagonal of 73.45 um across,
+* two rows across each end, each 115.67 um tall, where only the strip is
+  open.
+
+A cluster of 12 cells takes 172.4 um2, 0.032 points of utilization.
+Worked out from run R26 before the choice, 44 clusters in place of 49 take
+0.16 points off, which gives about 55.9% placed and 57.6% routed, and 528
+spare cells of about 18,170 placed cells, 2.91%. The ends at the band's
+row pitch would take three rows each, 46 clusters and 3.04%, over the
+share. The floorplan check (``make floorplan-check-piped`` and
+``floorplan-check-piped-routed``) holds the tiles to the flow's own edges,
+the share to 2 to 3% of the cells at global placement and every logic cell
+to 80 um of a cluster. It also holds the placed partition to the routed
+floor of 56%, so that a short core shows before routing. D's placed 55.9%
+falls under that early floor and is listed in
+``revd/floorplan_misses.txt``. The routed 57.56% meets the specification.
+After placement the resizer removes synthesis buffers, so ``place.def``
+holds 16,877 cells and the spares are 3.13% of those, and the routed
+partition holds 18,158 cells, of which the spares are 2.91%.
+
+Spare flops' clocks in D
+........................
+
+A spare flop behind a quiet gate must lie within the spare reach of a
+free-clock pin as section Reach of the spare flops' clock pins defines it.
+In the partition the free clock has few sinks, because most registers sit
+behind clock gates, so 22 of R26's 49 flops lay beyond reach. A spare flop
+that the routed partition, with its bank clocks in place, finds farther
+than 90 um from a free-clock pin therefore stays on the free clock and
+becomes a sink of its tree. The 10 um below the reach allow for the
+placement moving between runs. ``flow/tmu_pipe_d/spare_free_flops.txt``
+lists those flops, written by ``scripts/spare_reach.py --free-list`` from
+the routed partition, and ``make spare-free-list`` requires the list
+written from the routed partition to equal the one that its layout read.
+In run R27 it holds 23 of the 44 flops, the list is a fixed point, and all
+44 flops lie in reach, the farthest at 74.55 um. The chosen pins arrive
+-0.712 to +0.027 ns from the registers' median at the slow corner and
+-0.296 to +0.010 ns at the fast one.
+
+In the top the free clock drives only the spine's own registers and gates
+besides the partitions' clock pins, which never count. A top cluster takes
+three flops (``spare_<tag>_flop``, ``_flop2`` and ``_flop3``) if its site
+lies within 75 um, Manhattan, of a clock pin of a top register on the free
+clock after global placement, and none otherwise. The 75 um are the reach
+less the half width of a cluster of three flops, about 25 um. Clock gates
+do not count there, because the tree builder moves them by up to 500 um,
+though a routed gate's pin counts toward the reach. The top's registers on
+the free clock sit only in the middle of the spine, so in run R27 22 of
+its 180 clusters qualify and the top holds 66 spare flops, against C's 121
+(48 in reach) and R26's 180 (60 in reach). The other 158 clusters hold
+gates and ties only. All 66 lie in reach, the farthest at 73.82 um, and
+the chosen pins arrive -0.740 to +0.001 ns from the registers' median at
+the slow corner and -0.304 to +0.018 ns at the fast one. Every spare flop
+of both levels stays on a scan chain and is shifted by the own checks, and
+every logic cell keeps a cluster within reach (74.1 um in the partition,
+75.5 um in the top).
+
+Read path of D as closed
+........................
+
+Bank 3 kept +0.321 ns in run R26. Its worst path ran through a buffer
+(``rebuffer5394``, 0.122 ns) that timing repair had put on ``A_DOUT[30]``,
+although nothing but wire may stand between a bank's output and its
+capture flop. Bank 3's clock also led by only 0.504 ns, at the edge of the
+attach step's tolerance. D's floorplan step therefore marks the 128 read
+data nets so that repair leaves them alone
+(``flow/tmu_pipe_d/macros.tcl``), and the banks' clocks lead by 0.6 ns
+instead of 0.5 ns, within the same tolerance of 0.1 ns. The paths into
+the macros' inputs pay the extra 0.1 ns from more than 5 ns of slack, and
+hold at ``A_ADDR`` gains it. ``make sram-timing-piped-routed`` now fails
+on a read path under 0.4 ns at the slow corner or through any cell, and it
+fails on R26's partition at bank 3. On the routed partition of run R27,
+with extracted parasitics and propagated clocks:
+
+========  ==========  ===============  ====================================
+Bank      Lead, slow  Read path, slow  Hold at the fast corner: A_ADDR,
+                                       A_DIN, controls
+========  ==========  ===============  ====================================
+0         0.705 ns    +0.549 ns        +0.173, +0.128, +0.568 ns
+1         0.631 ns    +0.529 ns        +0.152, +0.125, +0.562 ns
+2         0.600 ns    +0.494 ns        +0.146, +0.141, +0.441 ns
+3         0.671 ns    +0.563 ns        +0.145, +0.120, +0.482 ns
+========  ==========  ===============  ====================================
+
+Power of D as closed
+....................
+
+The 23 spare flops on the partition's free clock and the tree that reaches
+them raise the partition from 9.318 to 9.796 mW, of which the clock
+network takes 0.350 mW (1.411 to 1.761 mW) and the sequential cells
+0.126 mW. The top's own cells draw 7.582 mW, and the unit draws
+46.768 mW. Both stay under their goals of 10.0 and 48.0 mW, so none of the
+levers of section Power of D was taken. The SRAM input delay cells are no
+lever (review row RD-12). The power tables under Measured figures of D are
+those of run R26.
+
+Hand-off of D
+.............
+
+``make handoff-d`` writes D's views of both levels beside those of the
+earlier designs (*Loach-TMU integration notes*, section Hand-off) and
+checks the unit's timing models against the level, with ramps and with the
+specification's driving cell. On R26's top the slow and typical models
+missed the bound of 5 ps (6.5 and 6.3 ps) at the outputs' setup. The
+``clk`` pin there drove 147 um of wire to the tree's root, a buffer of
+size 16 placed 117 um from the pin. The model lumps that wire into the
+pin's capacitance, so its driving cell reached the root 3.7 ps later at
+the slow corner than the level's did. C's root stands 41 um from its pin,
+which costs 1.8 ps. D's top therefore takes a buffer of size 16 beside the
+``clk`` pin (``flow/loach_tmu_d/post_pdn.tcl``), and the tree starts at its
+output. The models then lie within 2.3, 4.1 and 1.8 ps of the level at the
+slow, typical and fast corners, with ramps and with the driving cell. The
+buffer leaves the top at setup +0.849 ns and hold +0.039 ns (+0.851 and
++0.049 ns without it). Both D levels pass sign-off's DRC with the kit's
+extra rules, the partition in run R27 and the top TOP_DRC.
 
 Building derivative D
 ~~~~~~~~~~~~~~~~~~~~~

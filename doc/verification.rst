@@ -502,6 +502,65 @@ version on its own design and requires it to fail on the other's on the
 read count. ``make revd-reads`` and ``revd-reads-test`` run C's bank read
 check on D with the 512 x 32 macro.
 
+Errors case of D
+~~~~~~~~~~~~~~~~
+
+``make revd-errors`` writes an own case of D, ``own_errors``, with the
+model and case generator of D's copy (``revd/errors_case.py``). Each
+fragment lies where the four near tiles of a block meet, at the centre of
+the block's far tile, so that its pixel reads four near lines and one far
+line, and no fraction is zero. When one near tile is the only bad line of
+the block, the pixel has exactly one bad texel, and the tile's place in the
+block sets its bank: the lower right tile is read from bank 0 and the upper
+left from bank 3. The five lines of a block are fresh and fill five slots
+from the victim pointer in bank order, so the bad line of bank b lands in
+slot pointer + b. The pointer moves five slots a block and therefore visits
+every slot. Every fifth block is clean, and each block is read again as
+hits within three of its pipe's fragments. The pipes read disjoint blocks
+of levels 0 to 5, 7 and 9, each with the next level as its far level.
+
+The generator replays the written case through D's model. Each texel takes
+its slot from its own lookup. A texel is bad when its line was filled with
+an error response, and it is read when its lerp weights and, on the far
+level, the level weight are non-zero (row PW-6). Every pixel with a bad
+texel must expect the error bit and a zero alpha with unchanged R, G and B,
+and every other pixel must be clean. The expected beats and fill counts in
+the file must be the model's. Each of the 512 (pipe, slot, bank) places
+must carry a lone bad texel that is read, both on the fill and on a later
+hit, and the generator fails naming any place left uncovered. The locked
+bench then runs the case on D's copy with a monitor bound in each
+partition (``revd/errors_places.sv``), which counts the same pixels and
+places at the tag stage from the error bits of the lines hit. Its count
+must equal the replay's.
+
+==========================================  ================  ====================
+Figure                                      ``own_errors``    R26's ``errors``
+==========================================  ================  ====================
+pixels, with an error                       1,273, 1,025      1,245, 830
+pixels with a lone bad texel that is read   1,025             284
+places covered of 512                       512               230
+covered on the fill, on a hit               512, 512          228, 5
+line reads a pipe                           795               1,132 to 1,148
+==========================================  ================  ====================
+
+The monitor gives the same pixels and places as the replay on both cases.
+The case passes on D in 66,715 cycles. R26's errors case leaves 282 places
+uncovered, and counting every lone bad texel, read or not, raises its 230
+places to 267.
+
+``make revd-errors-test`` shows the checks failing. The count fails on
+R26's errors case and on a case written from a 16-slot copy of D's model,
+which leaves the 256 places of slots 16 to 31 uncovered. It also fails on
+the case written with pipe 2, slot 17, bank 1 left out, and names that
+place as the only one uncovered. The bench passes that case, and the
+monitor sees 511 places there. The comparison of the two counts fails when
+the full case meets the monitor's log of the gap case. Two copies of the
+full case fail both the count and the bench, which stops at the changed
+beat with the design giving the full case's beat: one with an error pixel
+expected with its clean alpha, one with the same pixel expected without
+its error bit. Both targets take under 25 s from an empty build folder and
+run in CI.
+
 Known weaknesses
 ----------------
 
@@ -520,10 +579,16 @@ Known weaknesses
 * The held figure and the fill timings are exact. A change to a buffer
   depth or to a register of the fill path changes them, and the interface
   and the generator's constants must then change together.
-* D's errors case chooses its fragments against a shadow 16-slot cache so
-  that C's stimulus stays, and so puts a lone bad texel under only about
-  254 of D's 512 (pipe, slot, bank) places by a rough replay count. No own
-  case of D aims at the other slots.
+* D's locked errors case puts a read lone bad texel under only 230 of D's
+  512 (pipe, slot, bank) places. The own case ``own_errors`` covers all
+  512, but every lone bad texel there is on the near level, in a fresh
+  block read right after its fill and once more within three fragments.
+  The far level never carries it, and no line is held long, reset or put
+  through test mode. A clean read of a slot refilled over a bad line
+  occurs in 80 of 128 (pipe, slot) pairs and is not required. The monitor
+  applies the same rule for a lone bad texel as the replay, so their
+  agreement confirms the design's slots and error bits, not the rule, and
+  it was run in Verilator only.
 * Four mutants still survive the sign-off draws of each design, which build
   the design flattened and run only the bench of its design description. None of them can
   change a port in any cycle, and only the checks inside the design, which
