@@ -122,6 +122,16 @@ R26    eb58d9b  pipe d     sign-off   +0.167  0      +0.126  0         0      30
                                                                                           repair margin, PASS
 R26    eb58d9b  top d      sign-off   +0.632  0      +0.069  \-        0      254,510     44.916 mW, PASS, RTL
                                                                                           freeze at fac77c1
+R27    c041e20  pipe d     sign-off   +0.247  0      +0.112  5         0      305,643     D's own spare tiles,
+                                                                                          23 flops on the free
+                                                                                          clock, read path
+                                                                                          +0.494, 9.796 mW, PASS
+R27    c041e20  top d      sign-off   +0.851  0      +0.049  \-        0      246,850     78 spare flops, all in
+                                                                                          reach, 46.714 mW, PASS;
+                                                                                          timing models 6.5 ps
+R27    9b7a9f4  top d      sign-off   +0.849  0      +0.039  213       0      245,584     clk pin buffer, models
+                                                                                          within 4.1 ps,
+                                                                                          46.768 mW, PASS
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -153,3 +163,4 @@ Records
 * ``r24_revc.rst``: revision C, B1's power broken down, the levers, trial and closure.
 * ``r25_release.rst``: release 1.3, all twelve configurations and the whole hand-off from a clean checkout.
 * ``r26_revd.rst``: derivative D, its first full pass at both levels, the spare reach trial and D's RTL freeze.
+* ``r27_revd_closure.rst``: derivative D closed: spare tiles, spare flops' clocks, read path margin, errors case and hand-off.
