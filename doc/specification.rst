@@ -2289,7 +2289,7 @@ output. The models then lie within 2.3, 4.1 and 1.8 ps of the level at the
 slow, typical and fast corners, with ramps and with the driving cell. The
 buffer leaves the top at setup +0.849 ns and hold +0.039 ns (+0.851 and
 +0.049 ns without it). Both D levels pass sign-off's DRC with the kit's
-extra rules, the partition in run R27 and the top TOP_DRC.
+extra rules, the partition in 1,334 s and the top in 5,824 s (run R27).
 
 Building derivative D
 ~~~~~~~~~~~~~~~~~~~~~
