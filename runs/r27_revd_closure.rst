@@ -144,9 +144,11 @@ the release run of R28:
 
    PASS  drc          3 of 3 items passed, 5824 s
            note: black boxes, not checked inside: tmu_pipe (passed in build/signoff/tmu_pipe_d/report.json)
-           note: density was not checked Global route of the partition left 5 tracks
-over the adjusted capacity on 4 gcell edges (zero in R26), all with free
-tracks, and detailed routing was clean.
+           note: density was not checked
+
+Global route of the partition left 5 tracks over the adjusted capacity on
+4 gcell edges (zero in R26), all with free tracks, and detailed routing was
+clean.
 
 Not done
 --------
