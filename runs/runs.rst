@@ -132,6 +132,9 @@ R27    c041e20  top d      sign-off   +0.851  0      +0.049  \-        0      24
 R27    9b7a9f4  top d      sign-off   +0.849  0      +0.039  213       0      245,584     clk pin buffer, models
                                                                                           within 4.1 ps,
                                                                                           46.768 mW, PASS
+R28    439cfa6  all 14     release    \-      0      \-      \-        0      \-          release 1.4, PASS on
+                                                                                          all 14, 6,644 s;
+                                                                                          hand-off 582 s
 =====  =======  =========  =========  ======  =====  ======  ========  =====  ==========  ======================
 
 Records
@@ -164,3 +167,4 @@ Records
 * ``r25_release.rst``: release 1.3, all twelve configurations and the whole hand-off from a clean checkout.
 * ``r26_revd.rst``: derivative D, its first full pass at both levels, the spare reach trial and D's RTL freeze.
 * ``r27_revd_closure.rst``: derivative D closed: spare tiles, spare flops' clocks, read path margin, errors case and hand-off.
+* ``r28_release.rst``: release 1.4, all fourteen configurations and the whole hand-off from a clean checkout.
