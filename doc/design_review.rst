@@ -674,7 +674,9 @@ there.
        utilization pass on the placed and routed partition; global route ends
        without overflow and both levels sign off; the placed partition misses
        the spare share (3.23% against 2 to 3%), which
-       ``revd/floorplan_misses.txt`` lists (run R26).
+       ``revd/floorplan_misses.txt`` lists (run R26); run R27 closes the
+       share on D's own tiles (RD-11) and lists the placed utilization of
+       55.9% instead.
    * - RD-4
      - The 512 x 32 macro takes 36.0 pJ a read and 42.3 pJ a write at the
        typical corner, against 26.0 and 33.4 pJ. At C's bank activity the

@@ -2087,9 +2087,8 @@ Sign-off of ``tmu_pipe_d`` in run R26 gives SIGNOFF PASS with setup
 +0.167 ns at the slow corner, hold +0.126 ns at the fast corner and
 9.318 mW on the locked workload against the goal of 10.0 mW. The read path
 of bank 3 keeps +0.321 ns, under the 0.4 ns that section Revision C keeps
-on the read path of a macro clocked early (review row RC-4). That margin is
-open in D. A later capture clock, which the stage after the capture flops
-pays, is the lever that the plan leaves for it. The power tables of C and D by class,
+on the read path of a macro clocked early (review row RC-4). Section
+Closure of D gives the cause and the fix. The power tables of C and D by class,
 unit and bank stand side by side below and in
 ``doc/power/loach_tmu_d.rst``, written by ``make revd-power-tables``.
 
