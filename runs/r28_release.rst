@@ -9,7 +9,7 @@ top ran beside it. The commits between feb49ba and 439cfa6 change only
 documents and D's recorded sign-off figures.
 
 ``make signoff`` rebuilt all seven designs from synthesis and exited 0 in
-6,644 s. Every configuration gave SIGNOFF PASS with ``--release`` and
+6,644 s on a machine with 15 cores. Every configuration gave SIGNOFF PASS with ``--release`` and
 nothing pending:
 
 .. code-block:: text
@@ -61,3 +61,36 @@ release running beside it.
 Not run here: the extra-rule DRC of the twelve earlier levels, which runs
 R15, R22, R23 and R25 cover for the same layouts, and of D's partition,
 which run R27 covers for the same layout.
+
+Figures read afterwards
+-----------------------
+
+Three figures of the README's targets table had not been written into a
+record, and were read afterwards from this run's outputs, which the run
+left in its build folder. Sign-off's ``all_levels_cells``, the logic cells
+as placed over the top and its four partitions, comes from each top's
+``report.json``, and the split of the static drop from the own check's
+``ir_split.txt`` of each assembly:
+
+================  ================  ==================  ==================
+Design            Logic cells,      VDD drop,           VSS drop,
+                  all levels        partition + top     partition + top
+================  ================  ==================  ==================
+frozen            50,644            0.020% + 0.061%     0.022% + 0.056%
+changed           52,516            0.021% + 0.061%     0.022% + 0.056%
+150 MHz grade     52,420            0.020% + 0.070%     0.018% + 0.064%
+revision B0       52,502            0.022% + 0.072%     0.021% + 0.068%
+revision B1       52,542            0.022% + 0.072%     0.021% + 0.068%
+revision C        51,810            0.017% + 0.061%     0.019% + 0.059%
+derivative D      59,874            0.022% + 0.059%     0.017% + 0.062%
+================  ================  ==================  ==================
+
+The floorplan check, run afterwards on this run's global placement of D's
+top (``scripts/check_floorplan.py`` as ``make floorplan-check-topd`` runs
+it), passed and counts 455 port buffers, one at each signal port with
+``clk`` included, all fixed, the farthest 60.3 um from its pin.
+
+Sign-off gives D's top 6,375 synthesized cells here and in run R27,
+against 6,368 in run R26. The top's RTL did not change between them, and
+its synthesis reads the partition's slow timing view, which run R27
+renewed.
