@@ -10,6 +10,7 @@ in IHP SG13G2 at 137 MHz. Its reference documents are:
    specification
    interface
    integration
+   release_notes
    design_review
    protocol_check
    verification
