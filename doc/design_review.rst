@@ -519,12 +519,13 @@ lays out and signs off C at both levels, and run R25 is the release.
        0.006 mW in the partition and from 0.722 mW to 0.009 mW in the top;
        36 and 121 spare flops behind listed gates; every chain of C shifts,
        4 of 460 flops in the partition and 24 of 316 to 460, 9,890 in all,
-       in the unit (run R24). The clock pins of 4 of the partition's 36
-       spare flops (up to 199.93 um) and of 60 of the top's 121 (up to
-       865.45 um) lie beyond the spare reach of 100 um from the free
-       clock, so a metal change on those flops needs a longer clock wire
-       (run R26; *Loach-TMU specification*, section Reach of the spare
-       flops' clock pins).
+       in the unit (run R24). On the corrected definition of the reach,
+       the clock pins of 9 of the partition's 36 spare flops (up to
+       318.19 um) and of 73 of the top's 121 (up to 865.45 um) lie beyond
+       the spare reach of 100 um from a free-clock pin, so a metal change
+       on those flops needs a longer clock wire (run R27; *Loach-TMU
+       specification*, section Reach of the spare flops' clock pins). Run
+       R26's looser definition gave 4 and 60.
    * - RC-2
      - Gating every register group that can hold raises power where a
        stage loads every cycle. At e = 1 each new gate adds about 5 uW,

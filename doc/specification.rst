@@ -1608,7 +1608,7 @@ and C keeps B0's settings of the tree builder (clusters of 8, skew bound
 
 * Power recovery by downsizing (*Loach-TMU design review*, RC-4). The
   combinational class draws 2.02 mW in the partition, 0.36 mW of it in
-  repair buffers. Both goals were met with 1.5 mW and 6.9 mW to spare, and
+  repair buffers. Both goals were met with 1.5 mW and 6.8 mW to spare, and
   every downsized cell takes slack that a later metal change needs, so no
   recovery was run.
 * An earlier clock at the SRAMs, to drop the hold cells at their inputs.

@@ -589,10 +589,12 @@ Known weaknesses
   applies the same rule for a lone bad texel as the replay, so their
   agreement confirms the design's slots and error bits, not the rule, and
   it was run in Verilator only.
-* Four mutants still survive the sign-off draws of each design, which build
-  the design flattened and run only the bench of its design description. None of them can
-  change a port in any cycle, and only the checks inside the design, which
-  that bench must leave out, catch them (section Mutants). In revision C
+* Four mutants still survive the sign-off draws of each design up to B0,
+  and three in B1's (section Revision B). The draws build the design
+  flattened and run only the bench of its design description. None of the
+  survivors can change a port in any cycle, and only the checks inside the
+  design, which that bench must leave out, catch them (section Mutants).
+  In revision C
   six survive: three that the checks inside the design catch, the victim
   order that only its own check inside the design sees, and two that
   change only the bank reads, which ``make revc-reads`` catches.
