@@ -44,7 +44,7 @@ Releases
      - the 150 MHz grade
      - R17
      - 46 min 48 s, with ``--record``
-     - 3 min 43 s
+     - 223 s, 132 files
    * - 1.2
      - 454d814
      - revisions B0 and B1
@@ -74,7 +74,9 @@ Releases
 Releases 1.0 to 1.1 ran ``make signoff`` with ``--record`` and then
 ``signoff run --release`` on each configuration. From release 1.2 on,
 ``make signoff SIGNOFF_ARGS=--release`` does both in one run. Run R17 built
-commit 423e820, and b932cb2 adds only its figures to ``runs/signoff.csv``.
+commit 423e820. The commits from there to b932cb2 change make targets,
+checks, records and documents but no layout input, and b932cb2 adds the
+run's figures to ``runs/signoff.csv`` (run R17).
 Release 1.2.1 was rebuilt on a second machine from commit 97b3032, whose
 design is that of 0b86fec, with every sign-off figure equal (run R23).
 
@@ -90,11 +92,11 @@ Frozen design
 ~~~~~~~~~~~~~
 
 The frozen design is the RTL at its freeze (commit 1576a1e), laid out at
-137 MHz as ``tmu_pipe`` on 827.04 x 752.22 um and ``loach_tmu`` on
-2364.48 x 1576.26 um (*Loach-TMU specification*, sections Floorplan and
-RTL freeze). Its configurations are ``tmu_pipe`` and ``loach_tmu``.
-It was released as 1.0 (run R14), and its figures in the README's targets
-table come from run R17, which rebuilt it as R15 had.
+137 MHz as ``tmu_pipe`` on 827.04 x 752.22 um and ``loach_tmu`` on 2364.48
+x 1576.26 um (*Loach-TMU specification*, section RTL freeze). Its
+configurations are ``tmu_pipe`` and ``loach_tmu``. It was released as 1.0
+(run R14), and its figures in the README's targets table come from run R17,
+which rebuilt it as R15 had.
 
 Changed design
 ~~~~~~~~~~~~~~
@@ -163,10 +165,10 @@ locked bench run. Its configurations are ``tmu_pipe_c`` and
 ``loach_tmu_c``. It was laid out in run R24 and released as 1.3 (run R25).
 
 C draws 8.50 mW in the partition and 41.21 mW in the unit on the locked
-workload, against goals of 10.0 and 48.0 mW and B1's 11.20 and 53.72 mW.
-By sign-off's classes, in mW (runs R23 and R24; the *Loach-TMU
-specification*, section Revision C: power recovery, breaks it down by
-unit, gate and bank):
+workload, against goals of 10.0 and 48.0 mW and B1's 11.20 and 53.72 mW,
+24.1% and 23.3% less than B1 (run R24). By sign-off's classes, in mW (runs
+R23 and R24; the *Loach-TMU specification*, section Revision C: power
+recovery, breaks it down by unit, gate and bank):
 
 ================  ==========  ==========  ==========  ==========
 Class             B1 pipe     C pipe      B1 top      C top
@@ -195,8 +197,9 @@ as 1.4 (run R28).
 Both D levels give SIGNOFF PASS at 9.796 mW a partition and 46.768 mW for
 the unit, setup +0.247 and +0.849 ns and hold +0.112 and +0.039 ns (run
 R27). The partition's spares take D's own tiles, 2.91% of its cells with
-every logic cell within 74.1 um of a cluster. Every spare flop of both
-levels lies within 100 um of a free-clock pin: 23 of the partition's 44
+every logic cell within 74.1 um of a cluster. On the corrected definition
+of the spare reach, every spare flop of both levels lies within 100 um of
+a free-clock pin: 23 of the partition's 44
 stay on the free clock, and the top's 66 sit three a cluster in the 22
 clusters near its registers. Every bank's read path keeps +0.494 ns or
 more, with nothing but wire between the macro and its capture flop. An own
@@ -211,8 +214,10 @@ D).
    :alt: loach_tmu of derivative D routed, with the four partitions in place
 
 The picture is D's routed top, drawn from its merged GDS by ``make
-revd-picture``. The banks stand in two rows at the outer edge of each
-partition, and the top's own cells sit in the middle of the spine.
+revd-picture``. Each partition holds two banks along its north edge and
+two along its south edge, with its logic in the band between them. The
+top's own cells sit in the middle of the spine, and its spare clusters
+are spread over the spine and the channels.
 
 Status
 ------
@@ -236,8 +241,11 @@ Revision C meets its power goals at both levels, its port traces equal
 B1's on every locked bench run, its spare flops sit behind quiet gates and
 its timing model lies within 3.4 ps. Derivative D is closed with its spare
 share, spare flops' reach, read path margin, errors case, hand-off and
-extra-rule DRC. Every row of the *Loach-TMU design review* is closed but
-RC-4, which was not exercised (section Levers that revision C left out).
+extra-rule DRC. Every row of the *Loach-TMU design review* gives its
+result. Three of them leave something open: RC-1 the reach of C's spare
+flops (section Spare reach of revision C), RC-4 was not exercised (section
+Levers that revision C left out), and RD-3 has a listed miss (section
+Placed utilization of D's partition).
 
 Open items
 ----------
@@ -259,9 +267,8 @@ of them (*Loach-TMU verification*, section Mutants). In revision C six
 survive: four that the checks inside the design catch, the victim order
 among them, and two that change only the bank reads, which ``make
 revc-reads`` catches. D's draws leave the same kinds of survivors as C's,
-and ``make revd-reads-test`` catches its two power-only mutants (run R26),
-though no record gives their number.
-No record counts D's survivors.
+and ``make revd-reads-test`` catches its two power-only mutants (run R26).
+No record gives the number of D's other survivors.
 
 Levers that revision C left out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +276,7 @@ Levers that revision C left out
 Revision C leaves some planned levers out: no power recovery by
 downsizing, no earlier clock at the SRAMs, the tree builder's settings as
 B0's, and the north fill register's wires as B1's. The goals were met
-without them, with 1.5 mW and 6.9 mW to spare, and a downsized cell would
+without them, with 1.5 mW and 6.8 mW to spare, and a downsized cell would
 take slack that a later metal change needs (*Loach-TMU specification*,
 section Revision C: power recovery, which gives each figure). Review row
 RC-4 was therefore not exercised.
@@ -287,15 +294,15 @@ Timing models of the unbuffered designs
 
 The timing models of the frozen and changed designs and of the grade are
 held to the level within 5 ps only where their inputs are driven by ramps.
-With the specification's driving cell they read up to 38 ps less setup
-and 20 ps more hold at the ``frag_*`` inputs of the 137 MHz designs, and
-in the grade up to 31 ps less setup at ``frag_*`` and 16 ps more hold at
+With the specification's driving cell they read up to 38 ps less setup and
+20 ps more hold at the ``frag_*`` inputs of the 137 MHz designs, and in the
+grade up to 31 ps less setup at ``frag_*`` and 16 ps more hold at
 ``pix_*``. Their ports keep the stock flow's buffers, placed with the
 logic, so each pin drives a long wire that the model lumps into the pin
-capacitance (*Loach-TMU integration notes*, section The block as a hard
-macro). Those designs stay as released. B0, B1, C and D, buffered at their
-pins, meet the bound with the driving cell too. Every model covers
-``func`` only.
+capacitance (*Loach-TMU integration notes*, sections The block as a hard
+macro and The 150 MHz grade). Those designs stay as released. B0, B1, C and
+D, buffered at their pins, meet the bound with the driving cell too. Every
+model covers ``func`` only.
 
 Hold of the grade's partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,9 +376,10 @@ notes*, section Not checked).
 Building a release
 ------------------
 
-A release runs three targets in order from a clean checkout with an empty
-build folder: ``make signoff SIGNOFF_ARGS=--release``, then ``make -k
-handoff`` and ``make -j7 drc-extra``.
+A release is made from a clean checkout with an empty build folder by
+``make signoff SIGNOFF_ARGS=--release`` and then ``make -k handoff``. The
+DRC with the kit's extra rules, ``make -j7 drc-extra``, follows on the same
+layouts, and its parts have so far been run on their own.
 
 Sign-off
 ~~~~~~~~
@@ -417,8 +425,8 @@ checks, and any failure fails the target.
        bank reads and D's errors case
 
 It took 6,644 s on 15 cores in run R28, against 4,764 s for the twelve
-configurations of release 1.3 (run R25). ``SIGNOFF_ARGS=--record`` renews ``runs/signoff.csv`` in place
-of a release run.
+configurations of release 1.3 (run R25). ``SIGNOFF_ARGS=--record`` renews
+``runs/signoff.csv`` in place of a release run.
 
 Hand-off
 ~~~~~~~~
@@ -437,9 +445,9 @@ A release of over 10,000 cells leaves the kit's extra rules out of
 sign-off's DRC, so ``make -j7 drc-extra`` runs them after ``make
 signoff``: the seven tops (``drc-extra-tops``), each with its partitions
 as black boxes, and the seven partitions (``drc-extra-pipes``), each
-through its own configuration without ``--release``. The whole target has
-not been run in one go. Its parts were run one to five at a time, with
-these times:
+through its own configuration without ``--release``. No release has run
+the whole target in one go. Its parts were run one to five at a time,
+with these times:
 
 =======================  ====================  =====
 Levels                   Time each             Run
@@ -454,8 +462,9 @@ C's partition            900 s                 R25
 D's partition            1,334 s               R27
 =======================  ====================  =====
 
-Every part passed, and run R22 explains two markers that the deck's raw
-report holds on B0's and B1's tops. The later releases rebuilt each of
+Every part passed. Runs R15, R17 and R22 explain the markers of the
+minimum Metal4 area that the deck's raw report holds at a partition pin
+inside the tops. The later releases rebuilt each of
 these layouts byte for byte, except that run R23 could compare R22's
 layouts by their sign-off figures alone (section Releases).
 
