@@ -15,16 +15,17 @@ the frozen design, for the design after the late change and for its
 Interfaces and timing
 ---------------------
 
-Every output of the block is driven by a flop, and every input is captured
-by a flop behind at most the logic of a two-entry skid buffer. All
-neighbours are synchronous to ``clk``. The outside delays below are the
-time that the neighbour may use, before an input reaches the block's pin and
-after an output leaves it. They count from the mean arrival of ``clk`` at
-the top's own registers, whose delay after the edge at the ``clk`` pin is
-given for each corner under Clock at the partition pins, so the chip's
-clock tree must allow for that insertion delay. The minimum delay is 0 on
-every port. The block is timed with a ``sg13g2_buf_2`` driving each input
-and 20 fF on each output.
+Every output of the block is driven by a flop, except ``frag_ready``, the
+AND of two flops, and the constant AXI fields, so no output depends on an
+input in the same cycle. Every input is captured by a flop behind at most
+the logic of a two-entry skid buffer. All neighbours are synchronous to
+``clk``. The outside delays below are the time that the neighbour may use,
+before an input reaches the block's pin and after an output leaves it. They
+count from the mean arrival of ``clk`` at the top's own registers, whose
+delay after the edge at the ``clk`` pin is given for each corner under Clock
+at the partition pins, so the chip's clock tree must allow for that
+insertion delay. The minimum delay is 0 on every port. The block is timed
+with a ``sg13g2_buf_2`` driving each input and 20 fF on each output.
 
 ===================  ==========  =================  ===============
 Interface            Edge        Neighbour          Outside delay
@@ -37,16 +38,17 @@ Interface            Edge        Neighbour          Outside delay
 ===================  ==========  =================  ===============
 
 ``clk`` runs at 137 MHz in function and at 25 MHz in scan shift. The block
-sustains one beat of two fragments per cycle on ``frag_*`` and one beat of
-two pixels per cycle on ``pix_*`` while every fragment hits its cache. A miss
-stops the stream for the memory latency of one or more line fills. The hit
-latency is given in the *Loach-TMU interface*, section Timing of a hit.
+takes one fragment beat per cycle while every fragment hits its cache, and
+a miss stops the stream for the memory latency of one or more line fills.
+The *Loach-TMU interface*, section Timing of a hit, gives the rate of each
+kind of beat and the hit latency.
 
-A configuration packet stops the stream while the pipes drain and drops the
-cached lines of its level in every pipe. The *Loach-TMU specification*,
-section Texture in memory, states when a level's texture in memory may
-change. After a reset every base address and window corner is zero, so the
-packets for every level in use must precede the first fragment.
+A configuration packet stops the stream while the pipes drain, for the
+cycles that the *Loach-TMU interface*, section Where requests meet, gives,
+and drops the cached lines of its level in every pipe. The *Loach-TMU
+specification*, section Texture in memory, states when a level's texture in
+memory may change. After a reset every base address and window corner is
+zero, so the packets for every level in use must precede the first fragment.
 
 Timing across the partitions
 ----------------------------

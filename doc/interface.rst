@@ -4,7 +4,8 @@ Loach-TMU interface
 Loach-TMU has one clock, ``clk``, and one reset, ``rst_n``. Every transfer
 port follows the AXI valid and ready rules: a beat moves on a rising edge of
 ``clk`` at which both valid and ready are high, valid never waits for ready,
-and the payload holds while valid is high and ready is low.
+and the payload holds while valid is high and ready is low. ``frag_ready``
+does not wait for ``frag_valid``.
 
 ``N`` below is ``CLIP_LEVELS`` from ``tmu_pkg`` and ``T`` is ``TILE_BITS``,
 the larger of 7 and 17 - N. The released design has the values that the
@@ -218,7 +219,10 @@ quantity an integer.
 1. Region test. For each clip level L, s_L = s >> L and t_L = t >> L are
    the point in 1/256 texels of level L. A level of 1024 texels or fewer
    (L of 10 or more) always passes. Otherwise the level passes when
-   ((s_L - 256 lo_s[L]) mod 2^(28-L)) < 2^18 and the same holds for t.
+   ((s_L - 256 lo_s[L] - 128) mod 2^(28-L)) < 2^18 - 256, so that the
+   whole footprint lies inside the window, and the same holds for t. The
+   frozen design accepts ((s_L - 256 lo_s[L]) mod 2^(28-L)) < 2^18
+   instead.
 2. Clamp. A clip level counts when it and every coarser clip level pass.
    F is the finest clip level that counts, or N when none does. L0 =
    max(lod >> 4, F) and L1 = min(L0 + 1, 15). The level weight w is 0 when
@@ -367,16 +371,20 @@ Where requests meet
      - Outcome
    * - configuration packet while fragments are in flight
      - the distributor stops at the packet until no pipe holds a fragment,
-       writes the table and the pipes' corners in one cycle, and resumes; the
-       packet therefore costs about 16 cycles
+       writes the table and the pipes' corners in one cycle, and resumes;
+       while every fragment hits and ``pix_ready`` is high, a packet leaves
+       the fragment port idle for at most 15 cycles, and each packet right
+       behind it for one more
    * - fill against a read held by ``pix_ready``
      - a pipe raises ``miss_valid`` only when no read waits between its tag
        stage and its bank output registers, so no fill writes a slot that a
        pending read uses and no bank sees a read and a write together
    * - two pipes' misses
-     - the AXI master takes waiting pipes round robin, one outstanding read
-       each, with ARID equal to the pipe number; the order between pipes is
-       free
+     - the AXI master grants the waiting pipes in turn, starting after the
+       pipe granted last, so a waiting pipe is passed over at most three
+       times; one outstanding read each, with ARID equal to the pipe number.
+       Beyond that, the order of different pipes' reads follows the timing
+       of their misses
    * - interleaved R bursts
      - each beat goes to the pipe that RID names; beats of one burst keep
        their order, bursts of different IDs may interleave in any way
@@ -395,13 +403,15 @@ Reset
 
 ``rst_n`` resets the whole unit and the AXI interface together. While any
 part of the unit is in reset, ``frag_ready``, ``pix_valid``,
-``m_axi_arvalid`` and ``m_axi_rready`` are low, so no port accepts or
-offers a transfer. Fragments, pixels, line requests and cache contents in
-flight are lost, and the level table and every line return to their reset
-state. The memory system must drop any read outstanding when ``rst_n`` is
-asserted, as AXI requires. The first fragment beat after the release is
-accepted in the first cycle in which ``frag_ready`` is high, and is sampled
-with the reset table.
+``m_axi_arvalid`` and ``m_axi_rready`` are low, so no port accepts or offers
+a transfer. After ``rst_n`` rises, ``frag_ready`` and ``m_axi_rready`` are
+first sampled high at the fifth rising edge of ``clk``, or at the third in
+test mode. A release within the recovery time of an edge can add one edge.
+Fragments, pixels, line requests and cache contents in flight are lost, and
+the level table and every line return to their reset state. The memory
+system must drop any read outstanding when ``rst_n`` is asserted, as AXI
+requires. The first fragment beat after the release is accepted in the first
+cycle in which ``frag_ready`` is high, and is sampled with the reset table.
 
 In test mode (``test_mode`` high) ``rst_n`` reaches the flops without the
 synchronizers, the SRAMs are disabled, and the SRAM read data is forced to
@@ -415,7 +425,7 @@ they visit, with ``pix_ready`` high and no other traffic, is answered by a
 beat with ``pix_valid`` high from rising edge k + 16, sampled first at edge
 k + 17: the hit latency is 17 cycles. With every fragment hitting, the unit
 accepts one beat of two fragments and returns one beat of two pixels in
-every cycle.
+every cycle. Beats with one fragment or none also pass at one a cycle.
 
 Holding under back-pressure
 ---------------------------

@@ -147,9 +147,10 @@ Level      Texels on a side  Stored         Tiles per row W   Bytes
 =========  ================  =============  ================  ==========
 
 The clip levels take 24 MiB and the pyramid about 1.33 GiB. The unit only
-reads memory. A level's contents must not change between two configuration
-packets for that level, because a cached line is dropped only by such a
-packet or by reset.
+reads memory. A level's contents may change only while ``rst_n`` is low,
+or after every pixel of the fragments before a packet for that level has
+left the unit and before the first fragment after that packet is offered,
+because a cached line is dropped only by such a packet or by reset.
 
 Sampling
 --------
@@ -282,11 +283,12 @@ AXI master and fill bus
 
 The top registers each pipe's line request on its own side of the boundary.
 The AXI master keeps at most one read per pipe, with ARID equal to the pipe
-number, and chooses among waiting pipes round robin. It forms the line
-address from the base table in the top. Each R beat goes to the pipe that
-RID names, so bursts of different pipes may interleave. ``m_axi_rready`` is
-high whenever the unit is out of reset, because a pipe with a read
-outstanding always has its banks free for the fill.
+number, and grants waiting pipes in the order that the *Loach-TMU
+interface*, section Where requests meet, gives. It forms the line address
+from the base table in the top. Each R beat goes to the pipe that RID names,
+so bursts of different pipes may interleave. ``m_axi_rready`` is high
+whenever the unit is out of reset, because a pipe with a read outstanding
+always has its banks free for the fill.
 
 The R channel is registered at the north end of the spine and again at
 mid-spine for the southern pair of partitions. Every signal into a pipe
@@ -307,11 +309,12 @@ the top writes the base, and in one registered cycle broadcasts
 ``cfg_valid``, ``cfg_level``, ``cfg_lo_s`` and ``cfg_lo_t`` to all four
 pipes. Each pipe updates the corner of a clip level and invalidates every
 line of that level, because a moved window or a new base means new memory
-contents. The distributor then resumes with the next beat. The drain costs
-about 16 cycles per packet, which are the 14 cycles from the distributor to
-the collector of the last fragment, the broadcast and the restart. A pipe
-that holds no fragment has no line request outstanding, so a configuration
-write never meets a fill.
+contents. The distributor then resumes with the next beat. The drain takes
+the 14 cycles from the distributor to the collector of the last fragment,
+the broadcast and the restart. Its cost at the fragment port is given in the
+*Loach-TMU interface*, section Where requests meet. A pipe that holds no
+fragment has no line request outstanding, so a configuration write never
+meets a fill.
 
 Reset
 -----
@@ -327,7 +330,8 @@ datapath flops have none, since a valid bit qualifies their contents.
 
 While any part of the unit is in reset, ``frag_ready``, ``pix_valid``,
 ``m_axi_arvalid`` and ``m_axi_rready`` are low. The top keeps
-``frag_ready`` low until the partitions have also left reset. A reset
+``frag_ready`` low until the partitions have also left reset, which gives
+the edge that the *Loach-TMU interface*, section Reset, states. A reset
 loses every fragment, pixel, line request and cache line in flight and
 returns the level table to zero. The memory system must drop any read
 outstanding at the assertion. The first beat after the release is accepted
@@ -357,7 +361,9 @@ chain ends on the first stage of a synchronizer.
 Clock gates are ``tmu_clock_gate`` wrappers around ``sg13g2_slgcp_1``. There
 is one per pipeline stage register group, enabled by that stage's valid and
 advance, with its test enable on ``scan_en`` so that every flop shifts.
-Valid bits and control flops stay on the free clock. ``scan_en`` reaches the
+Valid bits and control flops stay on the free clock, except each row of the
+base table, which has its own gate and loads only at a packet for its level.
+Revision C gates more of them (section Levers). ``scan_en`` reaches the
 gates and the scan flops through a buffer tree.
 
 In test mode ``rst_n`` bypasses the synchronizers and reaches the flops
