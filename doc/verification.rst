@@ -576,6 +576,15 @@ Known weaknesses
 * Scan shift is not exercised by the bench. Test mode runs only in the
   short testmode case, in which every texel reads as zero, so that run
   checks no texel data.
+* No run of the bench holds the packet's cost at the fragment port, the
+  edge at which ``frag_ready`` and ``m_axi_rready`` first rise after a
+  reset (the bench checks only that they stay low for four edges), the rate
+  of beats with one fragment or none, the AXI master's grant order, or that
+  ``frag_ready`` does not wait for ``frag_valid``, as the *Loach-TMU
+  interface* states them in sections Where requests meet, Reset and Timing
+  of a hit. They were read from the RTL, and all but the grant order were
+  also seen in a simulation outside the bench, of the frozen RTL and of D's
+  copy, that the repository does not keep.
 * The held figure and the fill timings are exact. A change to a buffer
   depth or to a register of the fill path changes them, and the interface
   and the generator's constants must then change together.
